@@ -1,0 +1,125 @@
+=========================
+Sooke-FT Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The table below keeps every fault that was shown, with its
+failing case, its severity, the fix now in the Sooke-FT Specification, and
+the test or run that covers it. Bench tests run with
+``+test=review`` and are named by their sub-sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An aging step for a live flow F is admitted one slot before COUNT F.
+       The step, as the youngest older entry at F's place, supplies key
+       match false, so F misses and a LEARN inserts it into a second way.
+     - High
+     - Forwarding is per field. Aging steps, PEEKs and indirect reads write
+       no valid or key, so requests see through them (rule 3).
+     - ``r1_aging_seethrough``, pipeline model
+   * - R2
+     - COUNT X and COUNT R on one flow, four slots apart. X frees its entry
+       when its response leaves, but R read the bank on X's write edge and
+       got the old word, so X's packet is lost.
+     - High
+     - An entry lives until two edges after its bank write. A read on a
+       write edge returns the old word (rule 1).
+     - ``r2_entry_lifetime``
+   * - R3
+     - COUNT F hits an entry of age 3 and LEARN G follows on the same entry
+       one slot later. G sees the old age and evicts F. An aging step from 2
+       to 3 just ahead makes a learn fail wrongly.
+     - Medium
+     - Each operation decides its next age at its own P4 and stores it in
+       its entry (rule 4).
+     - ``r3_next_age``, pipeline model
+   * - R4
+     - An indirect read of an entry that a LEARN is replacing returns the
+       old key with the new counters.
+     - Low
+     - An indirect read takes every field as resolved by forwarding, the
+       key included (rule 7).
+     - ``r4_indirect_replace``
+   * - R5
+     - After 1,000 idle cycles the statistics gate is closed, and a core
+       reset of minimum length leaves the statistics and the record number
+       unchanged. In a four-state simulation the outputs stay unknown.
+     - Medium
+     - Each reset is ORed into every gate enable of its domain, and the
+       minimum length covers the gate latch.
+     - ``r5_reset_idle``, four-state reset simulation
+   * - R6
+     - An AXI reset during an indirect read of A, then a read of B, returns
+       A's data as B's. A core reset alone leaves the AXI side waiting for
+       ever, and response back-pressure can starve the command.
+     - Medium
+     - A core reset completes the command as aborted, and one scoreboard
+       entry is kept for aging steps and indirect commands. The tag of the
+       first fix is replaced by the fix of S2.
+     - ``r6_reset_command``
+   * - R7
+     - ``axi_clk`` declared as a second clock of 2,127.7 ps is not exactly
+       twice 1,063.8 ps, so edges 0.1 ps apart are compared.
+     - Low
+     - ``axi_clk`` is a clock generated from ``clk`` by two on its port.
+     - First early sign-off of the constraints
+   * - R8
+     - P4 held the target compares, the youngest-older pick over 16
+       entries, a 16:1 mux, 90 um of wire and the hit check, about
+       1,110 ps against about 974 ps at SS.
+     - High
+     - The compares and picks against entries two or more ahead move to
+       P3 as registered one-hot selects. P4 is about 690 ps.
+     - Placed timing at SS, P4 paths in its run record
+   * - R9
+     - A budget of 80 ps for clock-to-output and setup fits no ASAP7 scan
+       flop at SS, and the P1 stall path came to 835 to 895 ps in LVT.
+     - Medium
+     - The window is given per threshold voltage and stages are planned to
+       860 ps in LVT. The stall no longer gates scoreboard allocation.
+     - Placed timing at SS, P1 paths
+   * - R10
+     - At 600 cells an entry the design could not reach about 50,000 placed
+       instances even at depth 24, and the die was sized for 50,000.
+     - Medium
+     - The count is 650 to 950 cells an entry and about 28,000 synthesized
+       cells at depth 16. The die is sized from the measured area, and the
+       first count sets ``SB_DEPTH``.
+     - First synthesis cell count
+   * - S1
+     - A COUNT entry held by response back-pressure still forwards its
+       counter word after a newer indirect write to the same entry has
+       retired, so a later request reads the stale count.
+     - High
+     - An entry stops forwarding two edges after its bank write, and then
+       only holds its response (rule 1).
+     - ``s1_stale_forward``
+   * - S2
+     - The indirect-command tag fails after a reset of one domain alone. An
+       AXI reset restarts the AXI tag at the value that the command still in
+       the core may carry, so the old result completes the first new
+       command.
+     - High
+     - No tag. Each side observes the other's reset, and the four-phase
+       handshake discards old commands and results. Commands cut by a core
+       reset complete as aborted.
+     - ``s2_reset_handshake``
+   * - S3
+     - An indirect write puts a key that is live in one way into a second
+       way, and a later request finds two matching ways with no defined
+       result.
+     - Medium
+     - The lowest-numbered matching way wins for every opcode, and only it
+       is updated (rule 5).
+     - ``s3_duplicate_key``

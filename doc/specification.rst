@@ -1,0 +1,717 @@
+========================
+Sooke-FT Specification
+========================
+
+1. Function
+===========
+
+Sooke-FT is the flow-state exact-match table of one switch pipe. Each of the
+chip's eight pipes serves 6x100GbE with one Sooke-FT. Minimum frames at that
+line rate arrive at 893 Mpps, and about 5% more slots are kept for inserts and
+table access, which sets the core clock at 940 MHz.
+
+The table holds 1,024 flows in four ways of 256 entries. Every request from
+the parser carries a 120-bit flow key, which is hashed to one index per way.
+A request that finds its key counts one packet and its length in bytes on
+that flow and clears the flow's age. A LEARN request that misses inserts the
+key into an empty or aged way. A background scanner ages every flow, so that
+flows that stop become candidates for replacement. Software reads statistics
+and single entries, and writes entries, through AXI4-Lite.
+
+The block sustains one lookup per cycle, less one slot per insert. The
+result of every operation equals executing the operations one at a time in
+admission order, even for back-to-back updates of one flow. Everything that
+is seen at the ports and registers, including the outcome of every request,
+the hash, the register map, the reset behaviour and each reset's minimum
+length, is given in the Sooke-FT Interface Specification. This document gives
+the design behind it.
+
+The design is one flat level, with top module and sign-off name ``sooke_ft``.
+There is no hierarchy of hardened blocks, so no flat timing across a
+hierarchy is run.
+
+2. Units
+========
+
+Each unit is a module of its own, and every SRAM, clock gate and macro sits
+behind a wrapper module. The table below lists the units with their estimated
+synthesized cells at ``SB_DEPTH`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Unit
+     - Module
+     - Function
+     - Cells
+   * - Request port
+     - ``request_port``
+     - Two-entry skid register at the west edge
+     - 2,000 with admission
+   * - Admission
+     - ``admission``
+     - Slot arbitration, stalls, table clear engine, ``core_ready``
+     - (above)
+   * - Hash
+     - ``h3_hash``
+     - Four H3 indexes as 32 fixed XOR trees, generated at elaboration
+     - 2,000
+   * - Scoreboard
+     - ``scoreboard``
+     - In-flight operations, key and target compares, field forwarding
+     - 13,000
+   * - Ways
+     - ``way_bank``, ``key_bank``, ``counter_bank``
+     - Macro wrappers, read registers, per-way key compare
+     - 3,000
+   * - Match and update
+     - ``match_select``, ``update_engine``
+     - Hit way, field select, learn choice, counter update loop
+     - 3,000
+   * - Learn and aging
+     - ``learn_unit``, ``aging_scanner``
+     - Learn queue of 7 records, aging steps
+     - 1,500
+   * - Response port
+     - ``response_port``
+     - In-order response output from the scoreboard entries
+     - 1,000
+   * - Registers
+     - ``axi_lite_regs``, ``table_access``
+     - AXI4-Lite registers, indirect commands, statistics
+     - 2,500
+   * - Clock gates
+     - ``clock_gate``
+     - Wrapper of the kit's ICG cell
+     - 100
+
+The total is about 28,000 synthesized cells. The derivation of these figures
+and of the die is in section 12.
+
+3. Pipeline
+===========
+
+One operation enters the pipeline in each cycle. An operation is a request,
+the key-bank slot of an insert or indirect write, an aging step, an indirect
+read or write, or a step of the table clear. The table below gives the
+stages. Edge ``eN`` is the edge that ends stage ``PN`` of one operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Edge
+     - Work
+   * - P0 accept
+     - e0
+     - Request captured in the two-entry skid register at the west edge
+   * - P1 admit
+     - e1
+     - Slot arbitration and stalls, scoreboard entry written, request key
+       compared with the key of every live entry, four H3 indexes
+       registered
+   * - P2 access
+     - e2
+     - Index registers drive all 12 macros, which sample at e2
+   * - P3 read
+     - e3
+     - Read data registered beside each macro. Target compares and
+       youngest-older picks against entries two or more ahead, registered
+       as one-hot selects
+   * - P4 match
+     - e4
+     - Per-way key compare at each key bank, target compare with the
+       operation just ahead, field select, hit way, learn choice, next age,
+       counter word select
+   * - P5 update
+     - e5
+     - Forwarded-value select, packets + 1 and bytes + length with
+       saturation, age cleared, write-back register
+   * - P6 write
+     - e6
+     - Counter bank write, key bank write of an insert, response and learn
+       record registered
+
+Up to two more stages may be added where timing needs them, as long as the
+latency stays within 8 cycles.
+
+Aging steps and indirect commands take only slots that no request uses. The
+line rate leaves about 5% of slots free. An indirect command that has waited
+256 cycles takes the next slot from the requests. An insert, and an indirect
+write, also take one stall slot for the key-bank write. One scoreboard entry
+is kept for aging steps and indirect commands, so that they go on while
+requests are held by response or learn back-pressure.
+
+After a core reset the clear engine runs 256 steps. Step ``i`` writes key
+word ``i`` to 0 in all four key banks and counter word ``i[7:1]`` to 0 in
+counter bank ``i[0]`` of every way. ``core_ready`` and ``req_ready`` stay low
+until the last step has been written.
+
+4. Ordering rules
+=================
+
+4.1 Rules
+---------
+
+These rules make the result of every operation equal to executing the
+operations one at a time in admission order. They are the ordering protocol
+of the table.
+
+#. **Entry lifetime.** The scoreboard holds one entry for each admitted
+   operation, written at P1. The entry holds the key, the four indexes, the
+   opcode, the request's length and timestamp, and from P4 the target handle
+   and the entry's next valid, age and counter word. An entry forwards (it
+   counts as an older writer under rule 3) until the second edge after its
+   bank write, and no longer. A counter bank read on the edge of a write to
+   the same word returns the old word, and the two edges cover every
+   operation whose read was sampled on the write edge. After it stops
+   forwarding, the entry only holds the response until the response is
+   taken. When the scoreboard is full, admission stalls.
+#. **Key compare.** At P1 the incoming key is compared with the key of every
+   live entry, and the result travels with the operation. A forwarded key is
+   therefore never compared again at P4.
+#. **Field forwarding.** For each way, every field is taken from the
+   youngest older entry that writes that field at that way's index. Valid
+   and key are written by inserts and indirect writes. Age and counter word
+   are written by hits, inserts, aging steps and indirect writes. PEEKs,
+   misses, failed learns and indirect reads write nothing, and aging steps
+   write no valid or key, so a request behind them sees through them. A
+   field with no older writer comes from the bank's read data. The
+   compares and picks against entries two or more ahead are made at P3,
+   from registered inputs.
+#. **Update loop.** The operation just ahead is in P5 when an operation is in
+   P4, so its counter word comes from the write-back register. The
+   forwarded-value select, the 40-bit byte add and the write-back register
+   form one single-cycle loop, which lets updates of one flow run in
+   consecutive cycles. Each operation's next age is decided at its own P4
+   (0 after a hit or insert, age + 1 up to 3 after an aging step of a valid
+   entry, unchanged otherwise) and stored in its entry, so the learn choice
+   of the operation behind never waits for the loop.
+#. **Hit way.** The hit way is a priority encode of the per-way matches, and
+   the lowest-numbered matching way wins for every opcode. Only that way is
+   reported and updated.
+#. **Insert.** A LEARN that misses takes the lowest invalid way, else the
+   lowest way with age 3, else it fails, all with the fields resolved by
+   rule 3. Its write-back writes the word ``{0, 1, length}``. Admission
+   stalls for one cycle after the decision, and the key bank is written in
+   that slot (at the insert's e6). A request admitted after the stall reads
+   the new key from the bank, and one admitted before it takes the key from
+   the scoreboard by rule 3. The stall is the only wait for a request whose
+   key has an insert in flight.
+#. **Indirect access.** An indirect read returns valid, key, age and
+   counters as resolved by rule 3. An indirect write writes every field at
+   its target handle and takes a key-bank stall slot like an insert.
+#. **Learn queue.** The learn queue is lossless. Admission stalls a LEARN
+   while the queue lacks room for a record from every LEARN in flight,
+   including the one being admitted.
+
+4.2 Fixes folded into the rules
+-------------------------------
+
+The rules above include every fix from the review of the plan, whose table
+is in the Sooke-FT Design Review. Three fixes changed a rule and are worth
+stating plainly.
+
+* An entry that waits for its response no longer forwards once two edges
+  have passed since its bank write (rule 1). Without this, an entry held by
+  response back-pressure supplied its stale counter word to operations
+  behind a newer indirect write whose own entry had already retired.
+* Aging steps, PEEKs and indirect reads are transparent for valid and key
+  (rule 3), so an aging step just ahead can no longer hide a live flow.
+* When two ways hold the same key, which only an indirect write can cause,
+  the lowest-numbered way wins for every opcode (rule 5).
+
+4.3 Model-checking results
+--------------------------
+
+The ordering rules are checked in Murphi before the scoreboard RTL is
+written, with ``make model``. One model covers the operations on a single
+entry. The other is a cycle-by-cycle model of P1 to P6 with the scoreboard,
+which the table below sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size in the pipeline model
+   * - Ways and indexes
+     - 2 and 2
+   * - Keys
+     - 3, chosen so that every pair meets in one way
+   * - Age
+     - 0 to 2, with 2 standing for the oldest age
+   * - Packet count
+     - 0 to 3, saturating
+   * - Scoreboard and learn queue
+     - 4 entries and 2 records
+   * - Operations
+     - COUNT, LEARN, PEEK, aging step, indirect read and write, at most 3
+       from any starting table
+
+Each operation carries the result of serial execution, computed at
+admission, and the pipeline must reach the same result at P4 and P5. The
+model also checks that the drained table equals the serial table, that a key
+has one valid copy unless an indirect write made two, that every admitted
+operation completes, and that requests leave one scoreboard entry for aging
+steps and indirect commands, which then progress under back-pressure. It
+leaves out byte counts, whose forwarding follows packet counts, and the
+resets. No completed run of the models is recorded in this version.
+
+5. Clocks
+=========
+
+``clk`` and ``axi_clk`` arrive as ports from the pipe's clock generator. The
+constraints define ``axi_clk`` as a clock generated from ``clk`` by two on its
+port, so every transfer between the two domains is timed as a synchronous
+path of one core cycle, and the two periods are exactly 2:1. The design has
+no synchronizer and no asynchronous crossing.
+
+The ``clk`` tree has one root near the centre of the north edge. Clock gates
+sit high in the tree, one for each of these groups: the pipeline and
+scoreboard, the learn unit and the statistics on ``clk``, and the AXI register
+block on ``axi_clk``. With requests idle for 1,000 cycles the gates hold
+standard-cell power to at most 15% of full load. The registers of the update
+loop and the scoreboard's word registers hang below one gate and are
+balanced together, so the gate's latency does not enter the loop's skew.
+
+The SRAM clock pins hang on an early branch of the tree. The macros then see
+the clock before the registers that drive them, which meets their 50 ps
+input hold without buffers.
+
+The ``axi_clk`` tree is small, so its insertion delay is padded at its root to
+meet the ``clk`` tree within 30 ps at the registers of the crossing.
+
+In the shift mode both clocks run at 200 MHz in phase and ``scan_en`` is 1.
+In the functional mode ``scan_en`` is held at 0 by case analysis.
+
+6. Resets
+=========
+
+Both resets are active low and synchronous to their own clocks. Each reset is
+ORed into the enable of every clock gate of its domain, so that it reaches
+registers behind a closed gate at its first edge. The reset fans out from its
+pin to every flop of its domain within the 640 ps that its input budget
+leaves. If that fan-out cannot be met, one register stage may be added to it
+without a change to the minimum length. The minimum length of each reset,
+and why it covers every gate latch, pipeline stage and handshake, is given
+in the Sooke-FT Interface Specification, section 8.3. What each reset
+clears is in section 8.1 of the same document.
+
+A core reset clears every flop of the pipeline, scoreboard, queues and
+statistics, and then the clear engine empties the table (section 3). The
+macros keep their contents through the reset itself. An AXI reset clears the
+register block and any command held on the AXI side. Each side samples the
+other's reset at its own edges, which the synchronous clocks allow without a
+synchronizer.
+
+7. Indirect command protocol
+============================
+
+An indirect command crosses from the AXI register block (``axi_clk``) to the
+table access unit (``clk``) by a four-phase handshake of two level signals,
+a request from the AXI side and an acknowledge from the core side. The
+command fields are held stable with the request, and the result fields with
+the acknowledge. There is no tag.
+
+The four phases are:
+
+#. The AXI side raises the request while BUSY is 1, ``core_ready`` is 1,
+   ``rst_n`` is high and the acknowledge is low.
+#. The core takes the request while ``core_ready`` is 1, the acknowledge is
+   low and no earlier command is still in its pipeline. It offers the
+   command to admission, and when the result leaves P6 it registers the
+   result and raises the acknowledge.
+#. The AXI side sees the acknowledge, loads ``ENTRY_*`` for a read, sets
+   RESULT to 1, clears BUSY and lowers the request, all at one edge.
+#. The core sees the request low and lowers the acknowledge. The AXI side
+   raises no new request until it sees the acknowledge low.
+
+A reset of either side ends the exchange without a tag:
+
+* The core samples ``axi_rst_n`` at every ``clk`` edge. While it is low, the
+  core lowers the acknowledge and withdraws a command that admission has not
+  yet taken. A command already in the pipeline is marked, so that its result
+  is discarded when it leaves P6. The core takes no new request until that
+  command has left. After the reset the AXI side sees the
+  acknowledge low before it raises a new request, so an old result can never
+  complete a new command.
+* The AXI side samples ``rst_n`` at every ``axi_clk`` edge. When it sees the
+  core reset while its request is up, it lowers the request and marks the
+  command aborted. It completes the command with RESULT 2 at the edge at
+  which it sees ``core_ready`` return. The core's acknowledge is cleared by its own
+  reset, and the core takes no request before its clear has ended, by which
+  time the aborted request is long gone.
+
+The request, the acknowledge, their fields, ``core_ready``, the statistics,
+``AGING_INTERVAL`` and the two resets are the only signals that cross between
+the domains. Each is launched from a flop or, for a reset, from its pin, and
+each path is timed as one ``clk`` cycle.
+
+8. Memories
+===========
+
+Each way has one key bank and two counter banks. The simulation model of each
+macro is the project's own. The table below gives the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 8 36
+
+   * - Role
+     - Macro
+     - Size (um)
+     - Count
+     - Ports
+   * - Key bank
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - Single port, 256 words of 128 bits
+   * - Counter bank
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8
+     - One read and one write port, 128 words of 64 bits, bit write mask
+       tied to all ones
+
+All 12 macros have their pins on their left edge on M4 and a clock-to-output
+of 218 ps. Their Liberty views are typical only, so a 10% derate applies and
+every figure that rests on them is an estimate. A counter bank read on the
+edge of a write to the same word returns the old word.
+
+The key bank word at address ``index`` is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 127
+     - valid
+     - 1 for a live entry
+   * - 126:120
+     - unused
+     - Written 0
+   * - 119:0
+     - key
+     - Flow key
+
+Entry index bit 0 selects counter bank 0 or 1 of the way, and bits 7:1 give
+the word address. The counter word is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 63:62
+     - age
+     - 0 to 3
+   * - 61:40
+     - packets
+     - Packet count, saturating
+   * - 39:0
+     - bytes
+     - Byte count, saturating
+
+9. Floorplan
+============
+
+The die is a rectangle 1.5 times as wide as it is tall, at 54% utilization
+(cells, taps and macros over the core area). The first estimate is 198 x 132
+um, derived in section 12. It will be replaced by the die sized from the
+measured cell area at the first synthesis.
+
+The macros form a spine across the middle, facing the logic that reads them.
+Key banks stand upright in the lower part of the spine in back-to-back pairs,
+and each pair of counter banks sits above its key bank, back to back, with a
+channel between pairs for their pins. The update engine and hit select sit in
+the centre between KB1 and KB2, where all counter data converges. The request
+port, hash, admission and scoreboard fill the west side and the response port
+the east side. The registers and table access sit in the north-west corner
+and the learn unit in the north-east corner, next to their pins. The table below gives the macro arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Macros
+     - Orientation
+     - Pins face
+     - Place
+   * - KB0, KB2
+     - R0
+     - west
+     - Lower row, west of their pair partner
+   * - KB1, KB3
+     - MY
+     - east
+     - Lower row, back to back with KB0 and KB2
+   * - CB0, CB1, CB2, CB3 (bank 0 of each way)
+     - R0
+     - west
+     - Upper row, above their way's key bank
+   * - CB0', CB1', CB2', CB3' (bank 1 of each way)
+     - MY
+     - east
+     - Upper row, back to back with bank 0
+
+Only R0, MY, MX and R180 are used. Channels in front of macro pins are at
+least 12 um wide and carry soft blockages, so that the placer keeps them for
+the wiring to the pins. The table below checks that the spine fits the
+width of the first estimate, from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Band
+     - Lower row (um)
+     - Upper row (um)
+   * - West logic
+     - 24.0
+     - 24.0
+   * - Channel, pins of KB0 and CB0
+     - 12.0
+     - 12.0
+   * - Ways 0 and 1 with their inner channels
+     - 45.4 (KB0, KB1, channel)
+     - 45.4 (two pairs, channel)
+   * - Centre logic
+     - 35.1
+     - 11.1 between two channels of 12.0
+   * - Ways 2 and 3, mirrored
+     - 45.4
+     - 45.4
+   * - Channel, pins of KB3 and CB3'
+     - 12.0
+     - 12.0
+   * - East logic
+     - 24.0
+     - 24.0
+
+In height, a key bank (84.0 um) under a counter bank (33.6 um) takes 117.6
+um of the 132 um. The other 14.4 um holds rows below and above the spine and
+a small gap between its two rows.
+Signals route on M2 to M7. M5 and above cross the macros, whose obstructions
+stop at M4. Request pins are on the west edge, response pins on the east
+edge, the learn stream, AXI4-Lite, clocks and resets on the north edge and
+the scan ports on the south edge. Pins on the west and east edges are on M4,
+and pins on the north and south edges on M5.
+
+10. Power grid
+==============
+
+Standard-cell rails are on M1 and M2, straps on M5 and M6, and a coarse mesh
+on M8 and M9 forms the block's supply pins. M5 straps cross each macro to
+reach its M4 supply pins. Static IR drop is within 2% of the supply per rail,
+measured from the block's M9 pins, with 1.5 mW per key bank and 0.9 mW per
+counter bank. The macros then draw 13.2 mW together (6.0 mW in key banks and
+7.2 mW in counter banks), and the standard cells draw the power of the
+sustained workload run. The macro figures are assumptions of the plan, not
+results.
+
+11. Scan
+========
+
+Full scan uses 16 chains of at most 1,000 flops, stitched by location, and
+each chain holds flops of one clock only, so no lockup latch is needed. With
+about 8,000 flops (section 12), 15 chains on ``clk`` and one on ``axi_clk``
+hold about 500 flops each, within half the limit. Every flop is the scan flop
+``SDFHx1``, which has only an inverting output, so the chains invert. The
+port behaviour in the shift mode is in the Sooke-FT Interface Specification,
+section 9.
+
+12. Timing budget
+=================
+
+12.1 Register to register
+-------------------------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has one ``clk`` period. The
+table below derives what is left for logic and wire with each threshold
+voltage of ``SDFHx1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item (ps)
+     - SLVT
+     - LVT
+     - RVT
+   * - Period
+     - 1,063.8
+     - 1,063.8
+     - 1,063.8
+   * - Setup uncertainty
+     - 30
+     - 30
+     - 30
+   * - OCV, 5% of data and unshared clock
+     - about 60
+     - about 60
+     - about 60
+   * - Clock-to-output plus setup
+     - 86
+     - 108
+     - 143
+   * - Left for logic and wire
+     - 888
+     - 866
+     - 831
+
+Flops and clock buffers are LVT, so every stage is planned to 860 ps of logic
+and wire. The long paths are the P1 key compare against every live entry and
+its stall, the P4 field select and the P5 loop. The stall does not gate the
+scoreboard's allocation. An entry is written in every cycle and its live bit
+is cleared on a stall, so the stall drives only a few enables. Moving the
+picks against entries two or more ahead to P3 leaves P4 at about 690 ps of
+its 860 ps. The P3 read registers sit beside their macros, whose 218 ps
+clock-to-output becomes about 240 ps with the 10% derate. That figure rests
+on a typical-only view and is an estimate. Hold is met at the fast and slow corners with 5 ps of
+uncertainty, and the base build keeps margin beyond it for the next
+stepping's 10 ps.
+
+12.2 Ports
+----------
+
+Each port budget leaves the block the rest of the cycle. The table below
+derives what is left for wire and buffering between the pin and its flop,
+with an LVT flop of about 75 ps clock-to-output and 33 ps setup (from the SS
+Liberty at a light load) and about 20 ps of OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Path
+     - Budget (ps)
+     - Left (ps)
+     - Use
+   * - ``req_*`` in to the skid register
+     - 425
+     - about 555
+     - West pins to the skid register beside them
+   * - ``rsp_*`` out from their flops
+     - 480
+     - about 460
+     - Response flops to the east pins
+   * - ``lrn_*`` in and out
+     - 585
+     - about 395 in, 355 out
+     - Learn flops to the north pins
+   * - ``s_axi_*`` in and out
+     - 1,064
+     - about 980 in, 940 out
+     - Register block under the north pins
+   * - ``rst_n``, ``axi_rst_n`` in
+     - 425
+     - about 555
+     - Reset registers and port handshake flops
+   * - Crossings between ``clk`` and ``axi_clk``
+     - one ``clk`` period
+     - as a stage
+     - Skew between the trees within 30 ps
+
+13. Sizes and margins
+=====================
+
+13.1 Scoreboard
+---------------
+
+The table below gives the fields of one scoreboard entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Field
+     - Flops
+   * - Key
+     - 120
+   * - Four indexes
+     - 32
+   * - Opcode
+     - 2
+   * - Length and timestamp, for the update and the response
+     - 30
+   * - Target handle
+     - 10
+   * - Next valid and age
+     - 3
+   * - Next packets and bytes
+     - 62
+   * - Live, forwarding, response and outcome flags
+     - 5
+   * - Total
+     - 264
+
+The plan's figure of about 230 flops left out the 30 bits of length and
+timestamp, which the entry holds so that the response port needs no queue of
+its own. An entry costs 650 to 950 cells, because ASAP7 has neither an
+enable flop nor a plain 2:1 mux, so every held bit costs a mux or a share of
+a clock gate, and the entry adds a 120-bit key compare and its target
+compares.
+
+An entry lives from e1 to the second edge after its bank write at e6, which
+is 7 cycles when the response is taken at once. At one operation per cycle
+that needs 7 entries, plus the one kept for aging steps and indirect
+commands, plus one for the cycle in which a freed entry is reused, so 9 is
+the least depth at full rate. The planned 16 leaves 7 entries for response
+back-pressure, and every depth from 12 to 24 gives the same throughput.
+
+13.2 Learn queue
+----------------
+
+Up to 6 LEARNs can be in flight from P1 to P6, and one more record can sit in
+the output register. The queue holds 7 records of 144 bits (six in a buffer
+and one in the output register), so full-rate LEARN traffic never stalls
+while ``lrn_ready`` is high.
+
+13.3 Cells and die
+------------------
+
+The table below estimates the standard-cell area at ``SB_DEPTH`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Cells
+     - Count
+     - um\ :sup:`2` each
+     - um\ :sup:`2`
+   * - Flops (``SDFHx1``, 1.35 x 0.27 um)
+     - 8,000
+     - 0.36
+     - 2,920
+   * - Other synthesized cells
+     - 20,000
+     - 0.10
+     - 2,000
+   * - Buffers, hold cells, clock tree and repair
+     - 14,000
+     - 0.095
+     - 1,330
+   * - Standard cells
+     - 42,000
+     -
+     - 6,250
+
+The 12 macros cover 7,865 um\ :sup:`2` (4 x 1,404.5 and 8 x 280.9). Cells
+and macros together take 14,115 um\ :sup:`2`, which at 54% needs a core of
+26,140 um\ :sup:`2`, so 198 x 132 um at 1.5:1. Each scoreboard entry adds
+650 to 950 synthesized cells, so depth 24 gives about 52,000 placed
+instances. The first synthesis counts the cells, and ``SB_DEPTH`` is then set
+within 12 to 24 to come nearest 50,000 placed instances. If the design is
+still off at the end of that range, the planned size is corrected to the
+measured one. The die is sized from the measured cell area, not from this
+table, and every figure in it is an estimate.
