@@ -9,7 +9,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. The table below keeps every fault that was shown, with its
 failing case, its severity, the fix now in the Sooke-FT Specification, and
 the test or run that covers it. Bench tests run with
-``+test=review`` and are named by their sub-sequence.
+``+test=review`` and are named by their sub-sequence. Case F-1 was found by
+model checking the ordering rules (Sooke-FT Specification, section 4.4),
+and its bench test runs with ``+test=findings``.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,12 @@ the test or run that covers it. Bench tests run with
      - The lowest-numbered matching way wins for every opcode, and only it
        is updated (rule 5).
      - ``s3_duplicate_key``
+   * - F-1
+     - LEARN K at edge 0, COUNT K at edge 1 and COUNT K at edge 5. The last
+       COUNT's P3 picks the LEARN, which is five slots ahead and in its last
+       forwarding cycle, and its P4 then reads an entry that has been
+       released and may hold a new operation.
+     - High
+     - P3 considers only older writers two to four slots ahead. A writer
+       five or more ahead has written its bank before the read (rule 3).
+     - ``m1_p3_window``, pipeline model

@@ -640,8 +640,11 @@ must accept the result of either serial order and no other.
        holds both lengths. If the first fails, the second fails too unless
        one of the key's four entries became invalid or reached age 3 in
        between, and each failure sends a record.
-   * - COUNT or PEEK right behind a LEARN that inserts the same key
-     - Hit on the new entry with packet count 2 (COUNT) or 1 (PEEK).
+   * - COUNT or PEEK at any distance behind a LEARN that inserts the same
+       key
+     - Hit on the new entry with packet count 2 (COUNT) or 1 (PEEK). The
+       request does not wait for the insert, and only the one slot of
+       section 6 is lost.
    * - LEARN and an indirect write to the entry it would use
      - Order free. If the write comes first, the LEARN sees the written
        entry. If the LEARN comes first, the write overwrites the inserted
@@ -663,9 +666,11 @@ must accept the result of either serial order and no other.
    * - Learn stream not ready (``lrn_ready`` low)
      - Records wait in order and none is lost. A LEARN waits at admission
        while the learn queue lacks room for a record from every LEARN in
-       flight, and every request behind it waits too, so ``req_ready``
-       falls once the input registers are full. Requests ahead of it are
-       answered normally. Aging steps and indirect commands go on.
+       flight, including LEARNs that will hit and send no record, and every
+       request behind it waits too, so ``req_ready`` falls once the input
+       registers are full. A LEARN can therefore wait even when it hits.
+       Requests ahead of it are answered normally. Aging steps and indirect
+       commands go on.
    * - Response back-pressure (``rsp_ready`` low)
      - Responses wait in order and none is lost. At most ``SB_DEPTH`` + 1
        requests (25 at the largest build) are accepted beyond the

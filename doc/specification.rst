@@ -118,7 +118,7 @@ stages. Edge ``eN`` is the edge that ends stage ``PN`` of one operation.
    * - P3 read
      - e3
      - Read data registered beside each macro. Target compares and
-       youngest-older picks against entries two or more ahead, registered
+       youngest-older picks against entries two to four ahead, registered
        as one-hot selects
    * - P4 match
      - e4
@@ -131,18 +131,21 @@ stages. Edge ``eN`` is the edge that ends stage ``PN`` of one operation.
        saturation, age cleared, write-back register
    * - P6 write
      - e6
-     - Counter bank write, key bank write of an insert, response and learn
-       record registered
+     - Counter bank write, key bank write of an insert or indirect write,
+       response and learn record registered
 
 Up to two more stages may be added where timing needs them, as long as the
-latency stays within 8 cycles.
+latency stays within 8 cycles. An added stage moves the edges on which the
+ordering rules of section 4 rest, so the pipeline model must then be run
+again with the new timing.
 
 Aging steps and indirect commands take only slots that no request uses. The
 line rate leaves about 5% of slots free. An indirect command that has waited
 256 cycles takes the next slot from the requests. An insert, and an indirect
-write, also take one stall slot for the key-bank write. One scoreboard entry
-is kept for aging steps and indirect commands, so that they go on while
-requests are held by response or learn back-pressure.
+write, also leave one admission slot empty for the key-bank write (section
+4.1, rule 6). One scoreboard entry is kept for aging steps and indirect
+commands, so that they go on while requests are held by response or learn
+back-pressure.
 
 After a core reset the clear engine runs 256 steps. Step ``i`` writes key
 word ``i`` to 0 in all four key banks and counter word ``i[7:1]`` to 0 in
@@ -157,62 +160,125 @@ until the last step has been written.
 
 These rules make the result of every operation equal to executing the
 operations one at a time in admission order. They are the ordering protocol
-of the table.
+of the table, stated at the edges of section 3. An operation is admitted at
+its e1. The distance from an older operation to a younger one is the number
+of edges between their admissions, so the operation admitted at the edge
+before has distance 1.
 
 #. **Entry lifetime.** The scoreboard holds one entry for each admitted
-   operation, written at P1. The entry holds the key, the four indexes, the
-   opcode, the request's length and timestamp, and from P4 the target handle
-   and the entry's next valid, age and counter word. An entry forwards (it
-   counts as an older writer under rule 3) until the second edge after its
-   bank write, and no longer. A counter bank read on the edge of a write to
-   the same word returns the old word, and the two edges cover every
-   operation whose read was sampled on the write edge. After it stops
-   forwarding, the entry only holds the response until the response is
-   taken. When the scoreboard is full, admission stalls.
+   operation, written at e1. The entry holds the key, the four indexes, the
+   opcode, the request's length and timestamp, and from P4 the target
+   handle, the write decision and the next valid, key, age and counter word.
+   An entry is an older writer under rule 3 from its P4 until its e8, the
+   second edge after its bank write, whether or not its response has been
+   taken. It is released at the later of e8 and the edge at which its
+   response is taken, and in between it only holds the response. Every entry
+   runs this one timer, aging steps and indirect commands included. No entry
+   stops forwarding earlier because it has no response or because its
+   response has left, so entries stop forwarding in admission order, which
+   the youngest-older pick of rule 3 needs. A counter bank read on the edge
+   of a write to the same word returns the old word. The operations that
+   read on the write edge are at distance 4, and their P4 ends at the
+   writer's e8. The key bank never meets the case (rule 6).
 #. **Key compare.** At P1 the incoming key is compared with the key of every
-   live entry, and the result travels with the operation. A forwarded key is
-   therefore never compared again at P4.
+   live entry, and the result travels with the operation. It serves as the
+   precomputed key equality for a key that P4 takes from the scoreboard.
+   Every entry that can supply a key at P4 was live at the operation's P1,
+   so the result equals a compare made at P4.
 #. **Field forwarding.** For each way, every field is taken from the
-   youngest older entry that writes that field at that way's index. Valid
-   and key are written by inserts and indirect writes. Age and counter word
-   are written by hits, inserts, aging steps and indirect writes. PEEKs,
-   misses, failed learns and indirect reads write nothing, and aging steps
-   write no valid or key, so a request behind them sees through them. A
-   field with no older writer comes from the bank's read data. The
-   compares and picks against entries two or more ahead are made at P3,
-   from registered inputs.
-#. **Update loop.** The operation just ahead is in P5 when an operation is in
-   P4, so its counter word comes from the write-back register. The
+   youngest older writer of that field at that way's index. Two independent
+   picks are made, and they may name different entries. Valid and key come
+   from the youngest older insert or indirect write. Age and counter word
+   come from the youngest older hit of a COUNT or LEARN, insert, aging step
+   on a valid entry or indirect write. PEEKs, misses, failed learns,
+   indirect reads and aging steps on an invalid entry write nothing, and
+   aging steps write no valid or key, so an operation behind them sees
+   through them. A field with no older writer comes from the bank's read
+   data. The table below gives where a writer is found at each distance.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 14 36 50
+
+      * - Distance
+        - Writer's bank write
+        - Source of the writer's fields
+      * - 1
+        - At the operation's e5
+        - Compared at P4. The counter word comes from the write-back
+          register at P5 (rule 4)
+      * - 2 to 4
+        - At the operation's e4, e3 or e2, on or after its read
+        - Picked at P3 from registered inputs, registered as one-hot
+          selects
+      * - 5 or more
+        - At the operation's e1 or earlier, before its read
+        - Never picked. The read data holds the written word
+
+   A writer at distance 5 stops forwarding at the operation's e3, where P4
+   begins, so a P3 pick of it would name an entry that may already hold a
+   new operation (finding F-1, section 4.4). After an admission bubble the
+   nearest older operation is at distance 2 or more, and P3 covers it.
+#. **Update loop.** The operation just ahead is in P5 when an operation is
+   in P4, so its counter word comes from the write-back register. The
    forwarded-value select, the 40-bit byte add and the write-back register
    form one single-cycle loop, which lets updates of one flow run in
-   consecutive cycles. Each operation's next age is decided at its own P4
-   (0 after a hit or insert, age + 1 up to 3 after an aging step of a valid
-   entry, unchanged otherwise) and stored in its entry, so the learn choice
-   of the operation behind never waits for the loop.
-#. **Hit way.** The hit way is a priority encode of the per-way matches, and
-   the lowest-numbered matching way wins for every opcode. Only that way is
-   reported and updated.
+   consecutive cycles. A PEEK hit and an indirect read take their counter
+   word through the same P5 select. Each operation decides at its own P4
+   whether it writes (a COUNT only on a hit, an aging step only when the
+   forwarded valid bit is 1) and what its next age is (0 after a hit or
+   insert, age + 1 up to 3 after an aging step of a valid entry, unchanged
+   otherwise). Both are stored in its entry and used by every later P3 pick
+   and P4 compare. Every forwarded field except the counter word at
+   distance 1 is therefore taken at P4, the next age at distance 1 included,
+   and the learn choice never waits for the loop.
+#. **Hit way.** The hit way is a priority encode of the per-way matches
+   after forwarding, and the lowest-numbered matching way wins for every
+   opcode, also when an indirect write has made two valid copies. Only that
+   way is reported and updated.
 #. **Insert.** A LEARN that misses takes the lowest invalid way, else the
-   lowest way with age 3, else it fails, all with the fields resolved by
-   rule 3. Its write-back writes the word ``{0, 1, length}``. Admission
-   stalls for one cycle after the decision, and the key bank is written in
-   that slot (at the insert's e6). A request admitted after the stall reads
-   the new key from the bank, and one admitted before it takes the key from
-   the scoreboard by rule 3. The stall is the only wait for a request whose
-   key has an insert in flight.
+   lowest way with age 3, else it fails, all with the valid and age resolved
+   by rule 3. Its write-back writes the word ``{0, 1, length}``. Nothing is
+   admitted at the insert's e5, the edge after its P4, so no operation
+   reaches P2 at e6 and the single-port key bank is written at e6.
+   Operations admitted at the insert's e2 to e4 take valid and key from the
+   scoreboard by rule 3, and operations admitted at its e6 or later read the
+   new key from the bank. This admission bubble is the stall that the
+   requirements ask for a request whose key has an insert in flight. No
+   key-match stall is needed beyond it, because no operation can be
+   admitted between the last one that forwards the key and the first one
+   that reads it. Two key writers in consecutive slots cost two bubbles.
 #. **Indirect access.** An indirect read returns valid, key, age and
-   counters as resolved by rule 3. An indirect write writes every field at
-   its target handle and takes a key-bank stall slot like an insert.
-#. **Learn queue.** The learn queue is lossless. Admission stalls a LEARN
-   while the queue lacks room for a record from every LEARN in flight,
-   including the one being admitted.
+   counters as resolved by rule 3. An indirect write reads nothing and
+   writes every field at its target handle in both banks at its own P6,
+   never earlier, so that bank writes stay in admission order. It blocks
+   admission at its e5 like an insert.
+#. **Admission limits.** Every limit is taken from registered state, so an
+   entry released at the same edge is not yet free. An operation is
+   admitted only under these conditions:
+
+   * A request needs fewer than ``SB_DEPTH - 1`` live entries, which keeps
+     one entry for aging steps and indirect commands.
+   * An aging step or indirect command needs fewer than ``SB_DEPTH`` live
+     entries.
+   * A LEARN also needs the learn queue occupancy plus the LEARNs admitted
+     and not yet past P6 to be below the queue depth. A LEARN that will hit
+     is counted too, because its outcome is known only at P4. The learn
+     queue is therefore lossless.
+   * No operation is admitted at the e5 of an insert or indirect write
+     (rule 6).
+
+#. **Responses.** Responses are registered at P6 and leave one per edge,
+   oldest first, at e7 or later. Aging steps and indirect commands never
+   wait for the response port, so the entry kept for them is free again at
+   its e8 under any response back-pressure.
 
 4.2 Fixes folded into the rules
 -------------------------------
 
 The rules above include every fix from the review of the plan, whose table
-is in the Sooke-FT Design Review. Three fixes changed a rule and are worth
-stating plainly.
+is in the Sooke-FT Design Review, and the results of the models in section
+4.4. Three fixes of the review changed a rule and are worth stating plainly.
 
 * An entry that waits for its response no longer forwards once two edges
   have passed since its bank write (rule 1). Without this, an entry held by
@@ -223,42 +289,282 @@ stating plainly.
 * When two ways hold the same key, which only an indirect write can cause,
   the lowest-numbered way wins for every opcode (rule 5).
 
-4.3 Model-checking results
---------------------------
+4.3 Models
+----------
 
-The ordering rules are checked in Murphi before the scoreboard RTL is
-written, with ``make model``. One model covers the operations on a single
-entry. The other is a cycle-by-cycle model of P1 to P6 with the scoreboard,
-which the table below sizes.
+The ordering rules are model-checked in Murphi by ``make model``, which
+translates each model with rumur 2025.02.02, compiles it with
+``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 s. A run that
+times out or ends without a verdict fails. Every operation is checked
+against a sequential reference that executes it at admission, one at a time
+in admission order. A cover property that is never reached counts as an
+error, so every scenario named below is known to occur. The table below
+gives the two models and their last runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 28 36 12 12
 
-   * - Item
-     - Size in the pipeline model
-   * - Ways and indexes
-     - 2 and 2
-   * - Keys
-     - 3, chosen so that every pair meets in one way
-   * - Age
-     - 0 to 2, with 2 standing for the oldest age
-   * - Packet count
-     - 0 to 3, saturating
-   * - Scoreboard and learn queue
-     - 4 entries and 2 records
-   * - Operations
-     - COUNT, LEARN, PEEK, aging step, indirect read and write, at most 3
-       from any starting table
+   * - Model
+     - Form
+     - Size
+     - States
+     - Run time
+   * - ``entry.m``
+     - One entry as message-passing processes (bank read port, bank write
+       port, key-bank slot, response port) with any relative timing
+     - One entry, keys K1 and K2 both hashing to it, 3 operations in flight
+       and 4 in a run, age 0 to 2, count 0 to 3
+     - 7,391,174
+     - about 140 s, most of it in the liveness proof
+   * - ``pipeline.m``
+     - P1 to P6 edge by edge with the scoreboard, key and counter banks,
+       learn queue and response port
+     - 2 ways of 2 indexes, 3 keys, scoreboard depth 4 with one entry kept,
+       learn queue of 2, at most 3 operations in a run from 8 chosen start
+       tables, any idle gaps and any response and learn back-pressure
+     - 8,368,969
+     - about 185 s
 
-Each operation carries the result of serial execution, computed at
-admission, and the pipeline must reach the same result at P4 and P5. The
-model also checks that the drained table equals the serial table, that a key
-has one valid copy unless an indirect write made two, that every admitted
-operation completes, and that requests leave one scoreboard entry for aging
-steps and indirect commands, which then progress under back-pressure. It
-leaves out byte counts, whose forwarding follows packet counts, and the
-resets. No completed run of the models is recorded in this version.
+Both models take COUNT, LEARN, PEEK, aging steps and indirect reads and
+writes. In ``pipeline.m`` key 1 hashes to index 0 in both ways, key 2 to
+index 0 in way 0 and index 1 in way 1, and key 3 to index 1 in way 0 and
+index 0 in way 1. Keys 1 and 2 therefore meet at way 0, index 0 and keys 1
+and 3 at way 1, index 0, so a LEARN of key 1 fails when keys 2 and 3 are
+live and young there.
+
+The table below gives what each model checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Property
+     - ``entry.m``
+     - ``pipeline.m``
+   * - Data
+     - Every lookup result, learn choice, counter word, aging result and
+       indirect read equals the sequential one when it is resolved. The
+       drained entry equals the reference
+     - The same at P4 and P5. The drained table equals the reference
+   * - Ownership
+     - An insert is made only where the reference inserts
+     - A key is valid in two ways only if the reference has it there (after
+       an indirect write) or a writer of the key is still in flight
+   * - Order
+     - The response port takes a response only when every older one has
+       been taken
+     - Responses leave oldest first. Forwarding always names an older entry
+       that is still present
+   * - Deadlock
+     - No stuck state, and the board can drain from every state
+     - No stuck state. With every consumer ready, the distance to an empty
+       machine shrinks at every edge. Requests never hold more than
+       ``SB_DEPTH - 1`` entries
+   * - Structure
+     - A message that the receiving phase does not expect is an error
+     - A key-bank read at a key-bank write edge, a P3 pick that is released
+       by P4 and a learn queue overflow are errors
+
+The covers reached in ``pipeline.m`` are a P3 pick at distance 4, valid and
+key from one writer with the counter word from another, a learn over an aged
+flow, a failed learn, a hit in way 0 on a key valid in both ways, admission
+held for a key-bank write, a LEARN held by the learn queue, and a response
+held after forwarding has ended. The covers reached in ``entry.m`` are a
+resolution behind one and behind two older pending writes, a learn over an
+aged flow and a failed learn.
+
+4.4 Results
+-----------
+
+Both models pass with the rules of section 4.1. The rules of the review hold
+with one correction (F-1), and the models fixed the points that the earlier
+rules left open or stated wrongly. The table below lists those points with
+the rule that now states each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Point
+     - Earlier rule
+     - Rule now
+   * - Forwarding window of an entry
+     - Until the second edge after its bank write
+     - Rule 1, from P4 to e8 on one timer for every entry
+   * - P3 window
+     - Every writer two or more ahead
+     - Rule 3, writers at distance 2 to 4 only (F-1)
+   * - P4 compare
+     - The operation just ahead
+     - Rule 3, exactly the operation at distance 1
+   * - Pickers
+     - One per field, not further stated
+     - Rule 3, valid and key picked apart from age and counter word
+   * - Write decisions
+     - Not stated
+     - Rule 4, at each operation's own P4
+   * - Key-bank write of an insert
+     - A stall slot after the decision, and a wait at admission for a
+       request whose key has an insert in flight
+     - Rule 6, a bubble at e5 and the write at e6, with no key-match
+       stall (F-2)
+   * - Indirect write
+     - A key-bank stall slot
+     - Rule 7, both banks at its own P6 and a bubble at e5
+   * - Old word at a write edge
+     - Covered by the two edges of rule 1
+     - Rule 1 for the counter banks. The key bank never meets it
+   * - Admission limits
+     - A stall when the scoreboard is full
+     - Rule 8, from registered occupancy
+   * - Learn queue count
+     - Room for a record from every LEARN in flight
+     - Rule 8, LEARNs that will hit counted too
+
+F-1 (high). Read plainly, "an entry forwards until two edges after its bank
+write" lets P3 register a pick of an entry in its last forwarding cycle, and
+P4 then reads an entry that has been released and may hold a new operation.
+``pipeline.m`` with the P3 window widened to distance 5 fails on the case
+below, from an empty table with the response port held. Edges are counted
+from the first admission.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - LEARN of key 1 admitted, which inserts at way 0, index 0
+   * - 1
+     - COUNT of key 1 admitted, which hits through the scoreboard with
+       packet count 2
+   * - 4
+     - No admission, the bubble of the LEARN
+   * - 5
+     - The LEARN writes both banks. COUNT R of key 1 admitted
+   * - 6
+     - R reads the banks and sees the insert
+   * - 7
+     - R's P3 picks the LEARN for valid and key (distance 5) and the COUNT
+       for the counter word (distance 4). The LEARN stops forwarding
+   * - 8
+     - R's P4 finds the picked LEARN entry released, which is an error
+
+With the response port ready, the LEARN's entry is also freed at edge 7 and
+can be given to an operation admitted at that edge. COUNTs of a live flow at
+edges 0 and 5 fail in the same way. The fix is the P3 window of rule 3.
+
+F-2 (decision). The stall that the requirements ask for a request whose key
+has an insert in flight is the admission bubble of rule 6. The model passes
+without a separate key-match stall.
+
+F-3 (decision). ``entry.m`` shows that a youngest-older pick is sound only
+when it is limited to writers whose write was still pending at the read, or
+when entries stop forwarding in admission order. The fixed timer of rule 1
+gives both, so the RTL must not end the forwarding of an entry on any other
+event.
+
+No other fault was found in the rules of the review.
+
+4.5 Deliberate faults
+---------------------
+
+Each fault below was put into a scratch copy of a model and was caught.
+Edges are counted from the first admission of the case. The testbench run
+``+test=findings`` must hold the directed test given for each case. The
+testbench cannot place two aging steps on one handle a few cycles apart,
+because the scanner visits a handle once in 1,024 steps, so where a model
+used aging steps the test uses requests or indirect writes on the same path.
+The table below gives the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 38 34
+
+   * - Fault
+     - Model
+     - Failing case
+     - Directed test
+   * - P3 picks the oldest older writer
+     - ``pipeline.m``
+     - Key 1 live at way 0, index 0 with age 1. COUNT of key 1 at edge 0,
+       aging steps of that entry at edges 1 and 3. The second step takes
+       age 0 from the COUNT instead of 1 from the first step and writes 1
+       instead of 2
+     - COUNT F at edges 0, 1 and 3, so the writers are at distances 1 and
+       3. The packet count rises by 3. Also an indirect write of F's handle
+       followed by COUNT F at distances 1 to 4
+   * - An entry stops forwarding one edge early, at e7
+     - ``pipeline.m``
+     - Key 1 live at way 0, index 0 with age 1. COUNT of key 1 at edge 0,
+       COUNT of key 2 (a miss) at edge 1, aging step of the entry at edge
+       4. The step reads at edge 5, the COUNT's write edge, gets age 1 and
+       writes 2 instead of 1
+     - COUNT F, then COUNT F four cycles later, with and without response
+       back-pressure. The packet count rises by 2
+   * - P3 window to distance 5
+     - ``pipeline.m``
+     - F-1
+     - ``m1_p3_window``. LEARN K into an empty table, COUNT K one cycle
+       later and COUNT K five cycles after the LEARN, with requests of
+       other keys in every free cycle so that entries are reused. The
+       responses are learned with packet count 1, then hits with 2 and 3
+   * - The learn choice ignores the next age of the operation just ahead
+     - ``pipeline.m``
+     - Key 2 at way 0, index 0 with age 2 (the maximum), key 3 at way 1,
+       index 0 with age 1. COUNT of key 2 at edge 0, LEARN of key 1 at edge
+       1. The LEARN evicts key 2 instead of failing
+     - Indirect writes set flow X to age 3 in way 0 and young flows in the
+       other ways at the indexes of key Y. COUNT X, then LEARN Y in the
+       next cycle. The LEARN fails with learn status 2 and X stays. In the
+       mirror case X starts at age 2, and an aging step of X just ahead of
+       the LEARN lets it insert over X
+   * - The pick takes the oldest pending writer
+     - ``entry.m``
+     - K1 live with count 1. COUNT K1, COUNT K1 and PEEK K1 all read before
+       any write. The PEEK resolves with count 2 from the first COUNT
+       instead of 3
+     - PEEK F two cycles behind two COUNTs of F. The PEEK reports the
+       packet count plus 2
+   * - An entry stops forwarding as soon as its own write is done
+     - ``entry.m``
+     - K1 live with count 1. Two COUNTs of K1 both read. The first writes,
+       its response is taken and it stops forwarding before the second
+       resolves, which then writes 2 instead of 3
+     - As for the early stop at e7
+
+4.6 What the models leave out
+-----------------------------
+
+The models are cut down to finish within the limit of 300 s. They leave out
+the following:
+
+* Byte counts are folded into the counter word, because they move with the
+  packet count on every path. The count saturates at 3 and the age at 2, so
+  the saturating adds are checked at those widths and not at 22 and 40
+  bits.
+* ``pipeline.m`` starts from 8 chosen tables and runs at most 3 operations
+  from each. The tables are the empty table, key 1 in way 0, key 1 in way 1
+  behind key 2, key 1 blocked by an aged key 2 and a young key 3, key 1
+  blocked by two young keys, key 1 in both ways, the index-1 entries of keys
+  2 and 3 taken, and both index-0 entries aged. All 64 start tables at 3
+  operations ran past 5 minutes.
+* Indirect writes in ``pipeline.m`` write either a cleared entry or a key
+  that hashes to the entry, at the maximum age and count 0.
+* With 3 operations and depth 4 the requests never fill the scoreboard, so
+  the full-scoreboard stall is not reached in ``pipeline.m``. The kept entry
+  is covered by the invariant that requests hold at most ``SB_DEPTH - 1``
+  entries and by the progress check.
+* Aging steps and indirect commands take any handle in any free slot, which
+  covers the scanner's order.
+* ``entry.m`` has one way. A LEARN that finds the entry live and young fails
+  there, and the way choice is left to ``pipeline.m``. It does not model the
+  timing of the key-bank slot, only that the slot is granted before the key
+  write.
+* The clear engine, both resets, the AXI side, the P0 skid register and the
+  learn sequence number are not modelled.
 
 5. Clocks
 =========
@@ -573,7 +879,7 @@ and wire. The long paths are the P1 key compare against every live entry and
 its stall, the P4 field select and the P5 loop. The stall does not gate the
 scoreboard's allocation. An entry is written in every cycle and its live bit
 is cleared on a stall, so the stall drives only a few enables. Moving the
-picks against entries two or more ahead to P3 leaves P4 at about 690 ps of
+picks against entries two to four ahead to P3 leaves P4 at about 690 ps of
 its 860 ps. The P3 read registers sit beside their macros, whose 218 ps
 clock-to-output becomes about 240 ps with the 10% derate. That figure rests
 on a typical-only view and is an estimate. Hold is met at the fast and slow corners with 5 ps of
