@@ -8,10 +8,10 @@ Sooke-FT Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. The table below keeps every fault that was shown, with its
 failing case, its severity, the fix now in the Sooke-FT Specification, and
-the test or run that covers it. Bench tests run with
-``+test=review`` and are named by their sub-sequence. Case F-1 was found by
-model checking the ordering rules (Sooke-FT Specification, section 4.4),
-and its bench test runs with ``+test=findings``.
+the test or run that covers it. A bench test is named by the testbench run
+that holds it, selected with ``+test=NAME``, and by its sequence within that
+run. Case F-1 was found by model checking the ordering rules (Sooke-FT
+Specification, section 4.4).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ and its bench test runs with ``+test=findings``.
      - High
      - Forwarding is per field. Aging steps, PEEKs and indirect reads write
        no valid or key, so requests see through them (rule 3).
-     - ``r1_aging_seethrough``, pipeline model
+     - ``test=aging``, sequence ``r1_aging_seethrough``, pipeline model
    * - R2
      - COUNT X and COUNT R on one flow, four slots apart. X frees its entry
        when its response leaves, but R read the bank on X's write edge and
@@ -37,7 +37,7 @@ and its bench test runs with ``+test=findings``.
      - High
      - An entry lives until two edges after its bank write. A read on a
        write edge returns the old word (rule 1).
-     - ``r2_entry_lifetime``
+     - ``test=ordering``, sequence ``r2_entry_lifetime``
    * - R3
      - COUNT F hits an entry of age 3 and LEARN G follows on the same entry
        one slot later. G sees the old age and evicts F. An aging step from 2
@@ -45,14 +45,15 @@ and its bench test runs with ``+test=findings``.
      - Medium
      - Each operation decides its next age at its own P4 and stores it in
        its entry (rule 4).
-     - ``r3_next_age``, pipeline model
+     - ``test=ordering`` and ``test=aging``, sequence ``r3_next_age``,
+       pipeline model
    * - R4
      - An indirect read of an entry that a LEARN is replacing returns the
        old key with the new counters.
      - Low
      - An indirect read takes every field as resolved by forwarding, the
        key included (rule 7).
-     - ``r4_indirect_replace``
+     - ``test=ordering``, sequence ``r4_indirect_replace``
    * - R5
      - After 1,000 idle cycles the statistics gate is closed, and a core
        reset of minimum length leaves the statistics and the record number
@@ -60,7 +61,8 @@ and its bench test runs with ``+test=findings``.
      - Medium
      - Each reset is ORed into every gate enable of its domain, and the
        minimum length covers the gate latch.
-     - ``r5_reset_idle``, four-state reset simulation
+     - ``test=resets``, sequence ``r5_reset_idle``, four-state reset
+       simulation
    * - R6
      - An AXI reset during an indirect read of A, then a read of B, returns
        A's data as B's. A core reset alone leaves the AXI side waiting for
@@ -69,7 +71,7 @@ and its bench test runs with ``+test=findings``.
      - A core reset completes the command as aborted, and one scoreboard
        entry is kept for aging steps and indirect commands. The tag of the
        first fix is replaced by the fix of S2.
-     - ``r6_reset_command``
+     - ``test=commands``, sequence ``r6_reset_command``
    * - R7
      - ``axi_clk`` declared as a second clock of 2,127.7 ps is not exactly
        twice 1,063.8 ps, so edges 0.1 ps apart are compared.
@@ -106,7 +108,7 @@ and its bench test runs with ``+test=findings``.
      - High
      - An entry stops forwarding two edges after its bank write, and then
        only holds its response (rule 1).
-     - ``s1_stale_forward``
+     - ``test=indirect``, sequence ``s1_stale_forward``
    * - S2
      - The indirect-command tag fails after a reset of one domain alone. An
        AXI reset restarts the AXI tag at the value that the command still in
@@ -116,7 +118,7 @@ and its bench test runs with ``+test=findings``.
      - No tag. Each side observes the other's reset, and the four-phase
        handshake discards old commands and results. Commands cut by a core
        reset complete as aborted.
-     - ``s2_reset_handshake``
+     - ``test=commands``, sequence ``s2_reset_handshake``
    * - S3
      - An indirect write puts a key that is live in one way into a second
        way, and a later request finds two matching ways with no defined
@@ -124,7 +126,7 @@ and its bench test runs with ``+test=findings``.
      - Medium
      - The lowest-numbered matching way wins for every opcode, and only it
        is updated (rule 5).
-     - ``s3_duplicate_key``
+     - ``test=indirect``, sequence ``s3_duplicate_key``
    * - F-1
      - LEARN K at edge 0, COUNT K at edge 1 and COUNT K at edge 5. The last
        COUNT's P3 picks the LEARN, which is five slots ahead and in its last
@@ -133,4 +135,4 @@ and its bench test runs with ``+test=findings``.
      - High
      - P3 considers only older writers two to four slots ahead. A writer
        five or more ahead has written its bank before the read (rule 3).
-     - ``m1_p3_window``, pipeline model
+     - ``test=findings``, sequence ``m1_p3_window``, pipeline model

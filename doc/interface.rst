@@ -737,11 +737,12 @@ The table below gives the figures that the testbench checks.
 
 The sustained-workload run of the testbench prints two figures:
 
-* ``slot_use_ppm`` is 1,000,000 times the sum of responses and inserts,
-  divided by the number of cycles from the first response of the
-  measurement window to its last. The window holds a request offered in
-  every cycle, with ``rsp_ready`` and ``lrn_ready`` high, the aging scanner
-  stopped and no AXI command. The requirement is 1,000,000.
+* ``slot_use_ppm`` is 1,000,000 times the sum of requests accepted and
+  inserts, divided by the sum of requests accepted and cycles in which
+  ``req_valid`` is high and ``req_ready`` is low. All are counted over the
+  sustained phase, in which ``req_valid`` is high in every cycle, learning
+  is on, ``rsp_ready`` and ``lrn_ready`` are high, aging is stopped and no
+  AXI command runs. The requirement is 1,000,000.
 * ``latency_cycles`` is the latency as defined in the table, measured on a
   request that meets an empty pipeline. The requirement is at most 8.
 
