@@ -394,6 +394,18 @@ package sooke_ft_model;
         entries[handle[9:8]][handle[7:0]].age = entry.age + 2'd1;
     endfunction
 
+    // Handle of the way that a lookup of the key would hit, or -1
+    function int find(key_t key);
+      logic [7:0] index;
+
+      for (int w = 0; w < WAYS; w++) begin
+        index = index_of(w, key);
+        if (entries[w][index].valid && entries[w][index].key == key)
+          return w * ENTRIES + int'(index);
+      end
+      return -1;
+    endfunction
+
     function entry_t read_entry(logic [9:0] handle);
       return entries[handle[9:8]][handle[7:0]];
     endfunction

@@ -46,13 +46,15 @@
   endfunction
 
   // Keys confined to indexes below `span` in every way, so that they meet
-  // often and never touch a handle of a higher index
+  // often and never touch a handle of a higher index. Bit 1 of the way 0
+  // index absorbs the fixed parity of the hash, so `span` must be a
+  // multiple of 4.
   function automatic key_t pool_key(int span);
     logic [31:0] indexes;
 
     for (int w = 0; w < 4; w++)
       indexes[w*8 +: 8] = 8'($urandom_range(0, span - 1));
-    return key_at(indexes, 32'h7F7F_7F7F);
+    return key_at(indexes, 32'hFFFF_FFFD);
   endfunction
 
   function automatic bit pool_handle(logic [9:0] handle, int span);
@@ -143,6 +145,7 @@
 
   task automatic run_workload();
     key_t    flows [$];
+    key_t    live [$];
     int      born [$];
     int      total;
     int      eligible;
@@ -193,6 +196,20 @@
     measure  = 0;
     drain();
 
+    // Hits only, offered in every cycle: no slot may be lost
+    sequence_name("hits_only");
+    foreach (flows[j])
+      if (model.find(flows[j]) >= 0)
+        live.push_back(flows[j]);
+    for (int n = 0; n < 300; n++)
+      send($urandom_range(0, 1) ? OPCODE_LEARN : OPCODE_COUNT, live[$urandom_range(0, live.size() - 1)]);
+    hits_only = 1;
+    wait_stimulus();
+    hits_only = 0;
+    drain();
+    if (hits_only_cycles < 200)
+      fail($sformatf("stretch of hits offered in %0d cycles, expected at least 200", hits_only_cycles));
+
     ppm = 64'd1000000 * (measure_accepted + measure_inserts) / (measure_accepted + measure_stalls);
     $display("FIGURE slot_use_ppm %0d", ppm);
     $display("FIGURE latency_cycles %0d", latency_worst);
@@ -201,6 +218,10 @@
     $display("FIGURE load_end_ns %0d", longint'(load_end));
     if (latency_worst == 0)
       fail("no request met an empty pipeline");
+    if (ppm < 1000000)
+      fail($sformatf("slot use %0d ppm, required 1000000", ppm));
+    if (latency_worst > 8)
+      fail($sformatf("latency %0d cycles, limit 8", latency_worst));
 
     check_statistics();
 
@@ -235,6 +256,145 @@
     entry     = model.read_entry(handle);
     entry.age = age;
     write_entry(handle, entry);
+  endtask
+
+  // Opcode of a reader, cycling through COUNT, LEARN and PEEK
+  function automatic logic [1:0] reader_opcode(int number);
+    return number % 3 == 0 ? OPCODE_COUNT : number % 3 == 1 ? OPCODE_LEARN : OPCODE_PEEK;
+  endfunction
+
+  // A writer and a reader `distance` slots behind it, with other flows or
+  // idle cycles between. Under pressure the responses of `held` requests
+  // ahead are kept, so the writer takes scoreboard entry `held`.
+  task automatic forwarding_trial(key_t fillers [$], int held, bit pressure, bit idle,
+                                  logic [1:0] writer_opcode, key_t writer, int distance,
+                                  logic [1:0] reader_opcode, key_t reader);
+    rsp_ready_percent = pressure ? 0 : 100;
+    for (int j = 0; j < held; j++)
+      send(OPCODE_COUNT, fillers[j % fillers.size()]);
+    send(writer_opcode, writer);
+    if (idle) begin
+      send(reader_opcode, reader, distance - 1);
+    end else begin
+      for (int j = 1; j < distance; j++)
+        send(OPCODE_COUNT, fillers[(held + j) % fillers.size()]);
+      send(reader_opcode, reader);
+    end
+    wait_stimulus();
+    ticks(12);
+    rsp_ready_percent = 100;
+    drain();
+  endtask
+
+  // Inserts, and misses beside a live flow, read back at every distance
+  task automatic insert_forwarding(key_t fillers [$], key_t flows [$]);
+    key_t near [$];
+    int   trial;
+
+    foreach (flows[j])
+      if (model.find(flows[j]) >= 0 && model.find(flows[j]) < 256)
+        near.push_back(flows[j]);
+    if (near.size() == 0) begin
+      fail("no flow lives in way 0");
+      return;
+    end
+
+    trial = 0;
+    for (int pressure = 0; pressure < 2; pressure++)
+      for (int held = 0; held < (pressure ? 14 : 1); held++)
+        for (int idle = 0; idle < 2; idle++)
+          for (int distance = 1; distance <= (pressure ? 6 : 8); distance++) begin
+            key_t flow;
+            key_t missing;
+            int   entries;
+
+            entries = held + 2 + (idle ? 0 : distance - 1);
+            if (entries > 15)
+              continue;
+
+            // LEARN of a new key, then the key
+            flow = random_key();
+            forwarding_trial(fillers, held, pressure, idle, OPCODE_LEARN, flow, distance,
+                             reader_opcode(trial), flow);
+
+            // A miss at the index of a way 0 flow writes nothing there
+            flow    = near[trial % near.size()];
+            missing = key_at(32'(model.indexes_of(flow)[7:0]), 32'h0000_00FF);
+            forwarding_trial(fillers, held, pressure, idle, trial % 2 ? OPCODE_PEEK : OPCODE_COUNT,
+                             missing, distance, reader_opcode(trial + 1), flow);
+            trial++;
+          end
+  endtask
+
+  // Four young flows at one set of indexes, on handles that no other flow uses
+  task automatic fresh_set(output logic [31:0] indexes, output key_t residents [4]);
+    bit taken;
+
+    do begin
+      indexes = reachable_indexes({$urandom, $urandom} >> 1);
+      taken   = 0;
+      for (int w = 0; w < 4; w++)
+        if (model.read_entry({2'(w), indexes[w*8 +: 8]}).valid)
+          taken = 1;
+    end while (taken);
+    fill_set(indexes, residents);
+  endtask
+
+  // An indirect write puts a new key of age 2 into a full set. The LEARN of
+  // another key of the set must then fail, and the written key must hit.
+  task automatic write_forwarding(key_t fillers [$]);
+    for (int pressure = 0; pressure < 2; pressure++)
+      for (int lead = 0; lead < (pressure ? 9 : 1); lead++)
+        for (int distance = 1; distance <= 6; distance++) begin
+          logic [31:0] indexes;
+          key_t        residents [4];
+          key_t        written;
+          key_t        learner;
+          entry_t      entry;
+          logic [9:0]  handle;
+          int          way;
+          int          mark;
+
+          fresh_set(indexes, residents);
+          way           = $urandom_range(0, 3);
+          handle        = {2'(way), indexes[way*8 +: 8]};
+          written       = key_at_indexes(indexes);
+          learner       = key_at_indexes(indexes);
+          entry         = random_entry(1);
+          entry.key     = written;
+          entry.age     = 2'd2;
+          entry.packets = 22'(1000 + distance);
+          load_entry_registers(entry);
+
+          // The command waits behind the stream and enters at the gap
+          for (int j = 0; j < 40; j++)
+            send(OPCODE_COUNT, fillers[j % fillers.size()]);
+          mark = requests_accepted + 40;
+          send(OPCODE_COUNT, fillers[0], 0, 0, 1);
+          if (distance % 2) begin
+            send(OPCODE_LEARN, learner, distance);
+            send(reader_opcode(distance + lead), written);
+          end else begin
+            send(reader_opcode(distance + lead), written, distance);
+            send(OPCODE_LEARN, learner);
+          end
+          for (int j = 0; j < 8; j++)
+            send(OPCODE_COUNT, fillers[j]);
+
+          // Under pressure responses stop `lead` requests before the mark
+          fork
+            start_command(1, handle, entry, 1, 1);
+          join_none
+          tick();
+          if (pressure) begin
+            wait_accepted(mark - lead);
+            rsp_ready_percent = 0;
+          end
+          finish_command();
+          ticks(20);
+          rsp_ready_percent = 100;
+          drain();
+        end
   endtask
 
   task automatic run_ordering();
@@ -293,6 +453,12 @@
       flows.push_back(flow);
     end
     drain();
+
+    sequence_name("insert_forwarding");
+    insert_forwarding(fillers, flows);
+
+    sequence_name("write_forwarding");
+    write_forwarding(fillers);
 
     // A hit just ahead clears the age that a LEARN would take
     sequence_name("r3_next_age");
@@ -471,6 +637,81 @@
   // Back-pressure on both output streams
   // ==========================================================================
 
+  // Few keys on two sets of indexes under bursts of response back-pressure,
+  // so that the scoreboard fills and every entry forwards to a neighbour
+  task automatic dense_mix();
+    logic [31:0] indexes;
+    key_t        keys [$];
+    logic [9:0]  handles [$];
+
+    for (int set = 0; set < 2; set++) begin
+      indexes = reachable_indexes({$urandom, $urandom} >> 1);
+      for (int n = 0; n < 6; n++)
+        keys.push_back(key_at_indexes(indexes));
+      for (int w = 0; w < 4; w++)
+        handles.push_back({2'(w), indexes[w*8 +: 8]});
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      bit aging;
+
+      // Free or age entries of the sets
+      foreach (handles[j]) begin
+        entry_t entry;
+
+        entry = model.read_entry(handles[j]);
+        case ($urandom_range(0, 4))
+          0:       entry.valid = 0;
+          1:       entry.age   = 2'd3;
+          2:       entry.age   = 2'd2;
+          default: ;
+        endcase
+        if (entry != model.read_entry(handles[j]))
+          write_entry(handles[j], entry);
+      end
+
+      aging = round % 2;
+      if (aging)
+        set_aging_interval(24'($urandom_range(2, 6)));
+
+      for (int n = 0; n < 240; n++) begin
+        int         choice;
+        logic [1:0] opcode;
+
+        choice = $urandom_range(0, 99);
+        opcode = choice < 40 ? OPCODE_LEARN : choice < 70 ? OPCODE_COUNT :
+                 choice < 95 ? OPCODE_PEEK : OPCODE_RESERVED;
+        send(opcode, keys[$urandom_range(0, keys.size() - 1)],
+             $urandom_range(0, 9) == 0 ? $urandom_range(1, 2) : 0);
+      end
+
+      fork
+        begin
+          while (traffic.items.size() > 0 || current_valid) begin
+            rsp_ready_percent = 0;
+            ticks($urandom_range(10, 30));
+            rsp_ready_percent = 100;
+            ticks($urandom_range(3, 12));
+          end
+        end
+        begin
+          ticks($urandom_range(10, 60));
+          read_entry(handles[$urandom_range(0, handles.size() - 1)]);
+          read_entry(handles[$urandom_range(0, handles.size() - 1)]);
+        end
+      join
+      rsp_ready_percent = 100;
+      drain();
+      if (aging)
+        stop_aging();
+
+      // Reads after the traffic settle the ages that the scanner left open
+      foreach (handles[j])
+        read_entry(handles[j]);
+      check_statistics();
+    end
+  endtask
+
   task automatic run_backpressure();
     key_t pool [$];
 
@@ -524,6 +765,9 @@
         write_entry(handle, entry);
       end
     end
+
+    sequence_name("dense_mix");
+    dense_mix();
   endtask
 
   // ==========================================================================
@@ -812,7 +1056,7 @@
     // A COMMAND write while busy is refused, ENTRY writes are ignored
     sequence_name("busy_command");
     for (int n = 0; n < 24; n++) begin
-      pool.push_back(random_key());
+      pool.push_back(pool_key(128));
       send(OPCODE_LEARN, pool[$]);
     end
     drain();
@@ -1071,7 +1315,7 @@
     bit          completed;
 
     for (int n = 0; n < 32; n++) begin
-      pool.push_back(random_key());
+      pool.push_back(pool_key(128));
       send(OPCODE_LEARN, pool[$]);
     end
     drain();

@@ -269,6 +269,8 @@ module sooke_ft_tb;
   bit                  aging_quiet;
   bit                  gap_replacement_check;
   int                  gap_replacements;
+  bit                  hits_only;
+  int                  hits_only_cycles;
 
   // ==========================================================================
   // Failure reporting
@@ -605,6 +607,13 @@ module sooke_ft_tb;
         start_command_model(deferred_write, deferred_handle, deferred_entry);
       end
 
+      // A stretch of hits must never see req_ready fall
+      if (hits_only && req_valid) begin
+        hits_only_cycles++;
+        if (!accepted)
+          fail("req_ready fell during a stretch of hits");
+      end
+
       // Slot use of the sustained phase
       if (measure && req_valid) begin
         if (accepted)
@@ -805,7 +814,7 @@ module sooke_ft_tb;
   end
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
 
   // Kept in a class so that its many call sites stay small after inlining
@@ -1456,6 +1465,8 @@ module sooke_ft_tb;
     aging_quiet          = 1;
     gap_replacement_check = 0;
     gap_replacements     = 0;
+    hits_only            = 0;
+    hits_only_cycles     = 0;
     write_jobs_issued    = 0;
     write_jobs_done      = 0;
     write_result         = '0;
