@@ -1,0 +1,125 @@
+# =============================================================================
+# Makefile  Sooke-FT build from RTL to placement
+# =============================================================================
+
+DESIGN      := sooke_ft
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_THREADS ?= 4
+BUILD       ?= build
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE    ?= constraints/func.sdc
+
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+
+export FLOW_HOME NUM_THREADS SDC_FILE
+export QT_QPA_PLATFORM := offscreen
+
+
+.DELETE_ON_ERROR:
+PHONY_CI := ci ci-function ci-early
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-case clean-flow FORCE
+
+all: place
+
+-include model/model.mk
+-include scripts/checks.mk
+
+# -----------------------------------------------------------------------------
+# Input stamps
+# -----------------------------------------------------------------------------
+
+# A stage's stamp holds a hash of its inputs' content and settings, and is
+# rewritten only when that hash changes, so dates alone never rerun a stage
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+OPEN_INPUTS := flow/open.tcl flow/settings.tcl $(SDC_FILE)
+SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
+RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$(notdir $(@D)).log
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(SETTINGS) $(RTL_FILES))
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(OPEN_INPUTS),$(SETTINGS))
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(OPEN_INPUTS),$(SETTINGS))
+
+$(BUILD)/global/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(OPEN_INPUTS),$(SETTINGS))
+
+$(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS),$(SETTINGS))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+global-place: $(BUILD)/global/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	STAGE_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	NETLIST=$(BUILD)/synth/$(DESIGN).v $(RUN_STAGE) flow/floorplan.tcl
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
+	INPUT_DB=$(BUILD)/floorplan/$(DESIGN).odb $(RUN_STAGE) flow/pdn.tcl
+
+$(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
+	INPUT_DB=$(BUILD)/pdn/$(DESIGN).odb $(RUN_STAGE) flow/global_place.tcl
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	INPUT_DB=$(BUILD)/global/$(DESIGN).odb $(RUN_STAGE) flow/place.tcl
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+CHECK_DB ?= $(BUILD)/global/$(DESIGN).odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must reject a copy of the database with one macro turned and one
+# request pin moved to the east edge
+check-floorplan-case: $(BUILD)/global/$(DESIGN).odb
+	mkdir -p $(BUILD)/cases
+	SOURCE_DB=$< CASE_DB=$(BUILD)/cases/bad_floorplan.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/bad_floorplan.tcl
+	! CHECK_DB=$(BUILD)/cases/bad_floorplan.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/cases/bad_floorplan.log 2>&1
+	grep -q "FAIL orientation" $(BUILD)/cases/bad_floorplan.log
+	grep -q "FAIL pin_sides" $(BUILD)/cases/bad_floorplan.log
+
+ci-flow: global-place check-floorplan
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cases)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF     ?= signoff
+SIGNOFF_CFG := signoff/$(DESIGN).toml
+CI_CORES    ?= 6
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/ci-function
+
+ci-early: $(BUILD)/global/$(DESIGN).odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
+
+ci: ci-function ci-flow ci-early check-floorplan-case
+	@echo "ci: 5 passed, 0 failed"
