@@ -1,0 +1,70 @@
+# =============================================================================
+# checks.mk  Reset, scan and cell-mix checks with their bad cases
+# =============================================================================
+
+DESIGN      ?= sooke_ft
+BUILD       ?= build
+OPENROAD    ?= openroad
+CHECKS      ?= $(BUILD)/checks
+SCAN_DB     ?= $(BUILD)/place/$(DESIGN).odb
+SCAN_CHAINS ?= $(BUILD)/global/scan_chains.txt
+CELL_DB     ?= $(BUILD)/place/$(DESIGN).odb
+CASES       := $(CHECKS)/cases
+RTL_LIST     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case
+
+# -----------------------------------------------------------------------------
+# Four-state reset check
+# -----------------------------------------------------------------------------
+
+check-reset:
+	CHECK_WORK=$(CHECKS)/reset scripts/reset_xcheck.sh
+
+# The check must see the write response valid unknown once its reset is lost
+check-reset-case:
+	mkdir -p $(CASES)
+	sed -f tests/cases/lost_bvalid_reset.sed rtl/axi_lite_regs.sv > $(CASES)/axi_lite_regs.sv
+	! cmp -s rtl/axi_lite_regs.sv $(CASES)/axi_lite_regs.sv
+	! RTL_FILES="$(patsubst rtl/axi_lite_regs.sv,$(CASES)/axi_lite_regs.sv,$(RTL_LIST))" \
+	  CHECK_WORK=$(CASES)/reset scripts/reset_xcheck.sh > $(CASES)/lost_bvalid_reset.log 2>&1
+	grep -q "^XCHECK unknown s_axi_bvalid" $(CASES)/lost_bvalid_reset.log
+	grep -q "^FAIL reset_xcheck" $(CASES)/lost_bvalid_reset.log
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+check-scan:
+	CHECK_WORK=$(CHECKS)/scan scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS)
+
+# The check must reject a chain on clk that takes its data from the axi_clk chain
+check-scan-case:
+	mkdir -p $(CASES)
+	SOURCE_DB=$(SCAN_DB) CASE_DB=$(CASES)/bad_scan_chain.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/bad_scan_chain.tcl
+	! CHECK_WORK=$(CASES)/scan scripts/scan_shift.sh $(CASES)/bad_scan_chain.odb $(SCAN_CHAINS) \
+	  > $(CASES)/bad_scan_chain.log 2>&1
+	grep -q "^FAIL chain 3 starts at scan_in\[15\]" $(CASES)/bad_scan_chain.log
+	grep -q "^FAIL chain 3 has clocks clk, axi_clk" $(CASES)/bad_scan_chain.log
+	grep -q "^fault chain 3 shift" $(CASES)/bad_scan_chain.log
+	grep -q "^FAIL scan_shift" $(CASES)/bad_scan_chain.log
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage mix and hold buffers
+# -----------------------------------------------------------------------------
+
+check-cells:
+	CHECK_DB=$(CELL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/cell_mix.tcl
+
+# The check must reject a copy with every R cell moved to SL and hold buffers
+# of a tenth of the area
+check-cells-case:
+	mkdir -p $(CASES)
+	SOURCE_DB=$(CELL_DB) CASE_DB=$(CASES)/bad_cell_mix.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/bad_cell_mix.tcl
+	! CHECK_DB=$(CASES)/bad_cell_mix.odb $(OPENROAD) -no_init -no_splash -exit scripts/cell_mix.tcl \
+	  > $(CASES)/bad_cell_mix.log 2>&1
+	grep -q "^FAIL slvt_share" $(CASES)/bad_cell_mix.log
+	grep -q "^FAIL hold_buffer_area" $(CASES)/bad_cell_mix.log
+	grep -q "^FAIL cell_mix" $(CASES)/bad_cell_mix.log
