@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile  Sooke-FT build from RTL to placement
+# Makefile  Sooke-FT build from RTL to GDS
 # =============================================================================
 
 DESIGN      := sooke_ft
@@ -18,9 +18,9 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish ci-flow check-floorplan check-floorplan-case clean-flow FORCE
 
-all: place
+all: finish
 
 -include model/model.mk
 -include scripts/checks.mk
@@ -41,6 +41,11 @@ OPEN_INPUTS := flow/open.tcl flow/settings.tcl $(SDC_FILE)
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
 RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$(notdir $(@D)).log
 
+# From the clock tree on, setup is repaired at SS and hold at SS and FF
+CORNERS     := SS FF
+BACK_END    := CORNERS="$(CORNERS)" PYTHON_EXE=$(PYTHON_EXE)
+PYTHON_EXE  ?= python3
+
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(SETTINGS) $(RTL_FILES))
 
@@ -56,6 +61,15 @@ $(BUILD)/global/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS),$(SETTINGS))
 
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/cts.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(BUILD)/finish/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -65,6 +79,9 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 global-place: $(BUILD)/global/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	STAGE_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -80,6 +97,16 @@ $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	INPUT_DB=$(BUILD)/global/$(DESIGN).odb $(RUN_STAGE) flow/place.tcl
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/cts.tcl
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/route.tcl
+
+# The GDS, netlist and picture are written with the database
+$(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -104,7 +131,7 @@ check-floorplan-case: $(BUILD)/global/$(DESIGN).odb
 ci-flow: global-place check-floorplan
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cases)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route finish cases)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -121,5 +148,5 @@ ci-function:
 ci-early: $(BUILD)/global/$(DESIGN).odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan-case
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-flow ci-early check-floorplan-case check-reset check-reset-case
+	@echo "ci: 7 passed, 0 failed"
