@@ -1,0 +1,49 @@
+==============
+Sooke-FT Runs
+==============
+
+1. Run Table
+============
+
+Each run that decided something has a record in this folder. The table
+gives the figures of each run at the stage that it reached. Setup and hold
+are at the SS corner (0.63 V, 100 C) with 5% OCV and 30 ps and 5 ps of
+uncertainty. Overflow is the global router's total and maximum overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow total / max
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - r01
+     - 4692e08
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 5,520
+     - 39,512
+   * - r02
+     - 55d5e49
+     - detailed placement
+     - -4.3
+     - -4.3
+     - 25.9 (ideal clocks)
+     - 0 / 0
+     - not run
+     - 6,809
+     - 45,817
+
+Cell area counts standard cells without taps. The macros add 7,865 um2
+(LEF outlines). Figures that involve the macros rest on their typical-only
+Liberty views and are estimates.
