@@ -732,8 +732,10 @@ the word address. The counter word is laid out as follows.
 
 The die is a rectangle 1.5 times as wide as it is tall, at 54% utilization
 (cells, taps and macros over the core area). The first estimate is 198 x 132
-um, derived in section 12. It will be replaced by the die sized from the
-measured cell area at the first synthesis.
+um, derived in section 12. The flow sizes the die from the synthesized cell
+area, with 20% growth allowed for repair, the clock tree and hold buffers. At
+the first placement (run r02) this gave a die of 210.60 x 140.40 um and a core
+of 206.28 x 136.08 um, filled to 52.7%.
 
 The macros form a spine across the middle, facing the logic that reads them.
 Key banks stand upright in the lower part of the spine in back-to-back pairs,
