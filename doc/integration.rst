@@ -7,7 +7,8 @@ Sooke-FT Integration Notes
 
 Sooke-FT is one flat hard block, ``sooke_ft``, in ASAP7. Each switch pipe
 holds one. It is a rectangle 1.5 times as wide as it is tall, first
-estimated at 198 x 132 um, and the hand-off LEF gives the measured outline.
+estimated at 198 x 132 um. The first placement has a die of 210.60 x 140.40
+um, and the hand-off LEF will give the final outline.
 Every port and register, and the behaviour behind them, is specified in the
 Sooke-FT Interface Specification. These notes give what the chip's top level
 must provide and what it receives.
@@ -94,9 +95,10 @@ table before it takes requests.
 5. Hand-off views
 =================
 
-``make handoff`` builds every view from a clean checkout into
+The views below are to be built from a clean checkout into
 ``build/handoff/``, once for the base revision and once for the ECO revision.
-The table below lists them.
+The make target that builds them does not exist yet, because the block has
+not been routed. The table below lists the views.
 
 .. list-table::
    :header-rows: 1
