@@ -41,10 +41,9 @@ OPEN_INPUTS := flow/open.tcl flow/settings.tcl $(SDC_FILE)
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
 RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$(notdir $(@D)).log
 
-# From the clock tree on, setup is repaired at SS and hold at SS and FF
+# From the clock tree on, every stage times SS and FF together
 CORNERS     := SS FF
-BACK_END    := CORNERS="$(CORNERS)" PYTHON_EXE=$(PYTHON_EXE)
-PYTHON_EXE  ?= python3
+BACK_END    := CORNERS="$(CORNERS)"
 
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(SETTINGS) $(RTL_FILES))

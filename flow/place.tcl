@@ -75,10 +75,8 @@ write_db $out/$design.odb
 tee -file $out/congestion.txt -quiet {
   global_route -verbose -allow_congestion
 }
-regexp {\nTotal\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read [set file [open $out/congestion.txt]]] \
-  -> horizontal vertical overflow
-close $file
+lassign [overflow_counts $out/congestion.txt] total maximum
 set summary [open $out/place.txt a]
-puts $summary [format "%-20s %10d (max %d H, %d V)" "GRT overflow" $overflow $horizontal $vertical]
+puts $summary [format "%-20s %10d" "GRT total overflow" $total]
+puts $summary [format "%-20s %10d" "GRT max overflow" $maximum]
 close $summary
-

@@ -101,3 +101,29 @@ set setup_margin      0
 set scan_chains       {clk 15 axi_clk 1}
 set scan_chain_limit  1000
 set scan_swap         {DFFHQN SDFH DFFLQN SDFL}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_buffer      BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+set padding_buffer    BUFx4_ASAP7_75t_L
+set crossing_skew     30
+
+# SRAM clock pins hang this many buffer levels above the registers, so that
+# their 50 ps input hold is met without delay cells
+set sram_clock_lift   1
+set hold_margin       10
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+
+# Fill goes in after detailed routing, where decap cells can break spacing
+# to the wires, so only plain fillers are used, in every threshold voltage
+# because a gap takes the implant of its neighbours
+set fill_cells        {FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set empty_gds_cells   {fakeram_256x128 fakeregfile_128x64}
