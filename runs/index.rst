@@ -43,6 +43,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - not run
      - 6,809
      - 45,817
+   * - r03
+     - aaee72c
+     - clock tree, global route (detailed route not finished)
+     - -26.4
+     - -49.5
+     - 17.5 (SS), 9.9 (FF)
+     - 0 / 0
+     - not run
+     - 7,255 (after the tree)
+     - 49,930 after the tree
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

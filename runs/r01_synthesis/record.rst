@@ -78,7 +78,7 @@ edited, the same synthesis script). The flat counts are below.
      - 52,400
 
 Placement at depth 16 (r02) gave 1.16 placed cells per synthesized cell
-before the clock tree and hold repair, which add more. ``SB_DEPTH`` stays at
-16, because the tree and hold buffers are expected to bring it near 50,000
-placed instances, and 18 or more would pass it. The count after the clock
-tree has not been measured yet, so this choice rests on that estimate.
+before the clock tree and hold repair. After the tree and its hold repair (r03)
+there are 49,930 standard cells without taps, and 54,249 instances with taps
+and macros. ``SB_DEPTH`` therefore stays at 16, the planned depth, which comes
+nearest 50,000 placed cells.
