@@ -92,7 +92,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sooke_ft.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check and its bad
 case, `signoff run --early` on the placed database, and the four-state reset
-check and its bad case. It took 11 minutes 43 seconds from a clean clone on this machine.
+check and its bad case. It took 12 to 14 minutes from a clean clone on this machine.
 
 | Target | What it builds or checks |
 |---|---|
