@@ -1007,18 +1007,20 @@ applied.
 are not allowed and their effect is not specified.
 
 Each reset is ORed into the enable of every clock gate of its domain. The
-gate's latch passes the enable in the low phase before an edge, so every
-flop behind a gate loads its reset value at the first edge of the reset,
-even after a long idle period with the gate closed. All pipeline,
-scoreboard and queue flops reset at that edge together, and none takes its
-reset value from an earlier stage, so one edge clears every operation in
-flight. The memories are rewritten by the table clear afterwards. The
-command handshake needs the other side to sample the reset at one of its own
-edges. Four ``clk`` edges always contain two ``axi_clk`` edges, and two
-``axi_clk`` edges always contain four ``clk`` edges. Each minimum therefore
-gives every gated register, pipeline stage and handshake at least two edges
-of its own clock in reset, one more than it needs, which leaves room for one
-register stage in the reset fan-out if timing needs it.
+gate's latch passes the enable in the low phase before an edge. ``rst_n``
+enters the ``clk`` gate enables through one register, so every flop behind
+a ``clk`` gate loads its reset value from the second edge of the reset, even
+after a long idle period with the gate closed, and the request port, which
+runs on the free clock, from the first. A gate can only be closed at the
+first edge when nothing is in flight behind it. All pipeline, scoreboard and
+queue flops reset together, and none takes its reset value from an earlier
+stage, so one edge clears every operation in flight. The memories are
+rewritten by the table clear afterwards. The command handshake needs the
+other side to sample the reset at one of its own edges. Four ``clk`` edges
+always contain two ``axi_clk`` edges, and two ``axi_clk`` edges always
+contain four ``clk`` edges. Each minimum therefore gives every gated
+register at least three edges of ``clk`` in reset, and every pipeline stage
+and handshake at least two edges of its own clock, where one is needed.
 
 8.4 Indirect commands across resets
 -----------------------------------

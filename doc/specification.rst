@@ -117,14 +117,14 @@ stages. Edge ``eN`` is the edge that ends stage ``PN`` of one operation.
      - Index registers drive all 12 macros, which sample at e2
    * - P3 read
      - e3
-     - Read data registered beside each macro. Target compares and
+     - Read data registered beside each macro, with each way's key compare
+       against the P2 key registered beside it. Target compares and
        youngest-older picks against entries two to four ahead, registered
        as one-hot selects
    * - P4 match
      - e4
-     - Per-way key compare at each key bank, target compare with the
-       operation just ahead, field select, hit way, learn choice, next age,
-       counter word select
+     - Target compare with the operation just ahead, field select, hit
+       way, learn choice, next age, counter word select
    * - P5 update
      - e5
      - Forwarded-value select, packets + 1 and bytes + length with
@@ -578,7 +578,11 @@ no synchronizer and no asynchronous crossing.
 The ``clk`` tree has one root near the centre of the north edge. Clock gates
 sit high in the tree, one for each of these groups: the pipeline and
 scoreboard, the learn unit and the statistics on ``clk``, and the AXI register
-block on ``axi_clk``. With requests idle for 1,000 cycles the gates hold
+block on ``axi_clk``. The P0 skid register, the aging scanner and the table
+access unit run on the free ``clk``. A gate is clocked about 300 ps before the
+registers below it, so its enable takes only register outputs, and a
+request's valid opens the pipeline gate one cycle later, from the P0 head
+register. With requests idle for 1,000 cycles the gates hold
 standard-cell power to at most 15% of full load. The registers of the update
 loop and the scoreboard's word registers hang below one gate and are
 balanced together, so the gate's latency does not enter the loop's skew.
@@ -598,10 +602,12 @@ In the functional mode ``scan_en`` is held at 0 by case analysis.
 
 Both resets are active low and synchronous to their own clocks. Each reset is
 ORed into the enable of every clock gate of its domain, so that it reaches
-registers behind a closed gate at its first edge. The reset fans out from its
-pin to every flop of its domain within the 640 ps that its input budget
-leaves. If that fan-out cannot be met, one register stage may be added to it
-without a change to the minimum length. The minimum length of each reset,
+registers behind a closed gate. The reset fans out from its pin to the data
+input of every flop of its domain within the 640 ps that its input budget
+leaves. Into the ``clk`` gate enables it passes through one register
+(``reset_registered``), because the gates are clocked early, so registers
+behind those gates reset from the second edge of the reset. ``axi_rst_n``
+enters its gate enable from the pin, which the 2,128 ps period allows. The minimum length of each reset,
 and why it covers every gate latch, pipeline stage and handshake, is given
 in the Sooke-FT Interface Specification, section 8.3. What each reset
 clears is in section 8.1 of the same document.
@@ -882,7 +888,9 @@ its stall, the P4 field select and the P5 loop. The stall does not gate the
 scoreboard's allocation. An entry is written in every cycle and its live bit
 is cleared on a stall, so the stall drives only a few enables. Moving the
 picks against entries two to four ahead to P3 leaves P4 at about 690 ps of
-its 860 ps. The P3 read registers sit beside their macros, whose 218 ps
+its 860 ps. The per-way key compare was moved to P3 as well, after the first
+placement missed P4 by 4.3 ps (run r02). The compare then follows the macro's
+clock-to-output in P3, which is otherwise short. The P3 read registers sit beside their macros, whose 218 ps
 clock-to-output becomes about 240 ps with the 10% derate. That figure rests
 on a typical-only view and is an estimate. Hold is met at the fast and slow corners with 5 ps of
 uncertainty, and the base build keeps margin beyond it for the next
@@ -1023,3 +1031,12 @@ within 12 to 24 to come nearest 50,000 placed instances. If the design is
 still off at the end of that range, the planned size is corrected to the
 measured one. The die is sized from the measured cell area, not from this
 table, and every figure in it is an estimate.
+
+14. Sign-off levels
+===================
+
+Sooke-FT is hardened as one flat level, with no partition below it. Its own
+sign-off run therefore times every path of the block, and there is no flat
+timing across a hierarchy to run. The 2% IR-drop limit is the block's alone
+here. At the chip level the grid's own drop down to the block's pins adds to
+it, as the Sooke-FT Integration Notes say in their power section.

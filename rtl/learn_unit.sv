@@ -107,15 +107,17 @@ module learn_unit
   logic [LEVEL_WIDTH-1:0]   level;
   logic [11:0]              sequence_number;
   logic                     refill;
-  logic                     from_buffer;
-  logic                     bypass;
-  logic                     to_buffer;
+  logic                     buffered;
+  logic                     pop;
 
-  assign incoming    = {record_key, record_handle, record_status, sequence_number};
-  assign refill      = !lrn_valid | taken;
-  assign from_buffer = refill & (level != '0);
-  assign bypass      = refill & (level == '0) & record_push;
-  assign to_buffer   = record_push & !bypass;
+  // Every record is written into the buffer, and one that meets an empty
+  // buffer and a free output register leaves it again at the same edge. The
+  // buffer writes and the write pointer then never wait on lrn_ready, which
+  // reaches only the output register and the read side.
+  assign incoming = {record_key, record_handle, record_status, sequence_number};
+  assign buffered = level != '0;
+  assign refill   = !lrn_valid | taken;
+  assign pop      = refill & (buffered | record_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,18 +128,18 @@ module learn_unit
       sequence_number <= '0;
     end else begin
       if (refill) begin
-        lrn_valid <= from_buffer | record_push;
+        lrn_valid <= buffered | record_push;
       end
 
-      if (to_buffer) begin
+      if (record_push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
 
-      if (from_buffer) begin
+      if (pop) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
 
-      level <= level + LEVEL_WIDTH'(to_buffer) - LEVEL_WIDTH'(from_buffer);
+      level <= level + LEVEL_WIDTH'(record_push) - LEVEL_WIDTH'(pop);
 
       if (record_push) begin
         sequence_number <= sequence_number + 1'b1;
@@ -146,14 +148,12 @@ module learn_unit
   end
 
   always_ff @(posedge clk) begin
-    if (to_buffer) begin
+    if (record_push) begin
       buffer[write_pointer] <= incoming;
     end
 
-    if (from_buffer) begin
-      {lrn_key, lrn_handle, lrn_status, lrn_sequence} <= buffer[read_pointer];
-    end else if (bypass) begin
-      {lrn_key, lrn_handle, lrn_status, lrn_sequence} <= incoming;
+    if (pop) begin
+      {lrn_key, lrn_handle, lrn_status, lrn_sequence} <= buffered ? buffer[read_pointer] : incoming;
     end
   end
 
@@ -163,7 +163,7 @@ module learn_unit
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(to_buffer && !from_buffer && level == LEVEL_WIDTH'(BUFFER_DEPTH)))
+      assert (!(record_push && !pop && level == LEVEL_WIDTH'(BUFFER_DEPTH)))
         else $error("learn_unit: learn queue overflow");
       assert (!(learn_admit && !learn_room))
         else $error("learn_unit: LEARN admitted without queue room");

@@ -23,6 +23,7 @@ module match_select
   // P2 and P3 registers
   output logic [31:0]           p2_index,
   output logic [1:0]            p2_way,
+  output logic [119:0]          p2_key,
   output logic [SLOT_WIDTH-1:0] p3_slot,
   output logic [119:0]          p3_key,
 
@@ -112,7 +113,6 @@ module match_select
   logic                  p2_valid;
   logic [6:0]            p2_kind;
   logic [SLOT_WIDTH-1:0] p2_slot;
-  logic [119:0]          p2_key;
   logic [13:0]           p2_length;
   logic [15:0]           p2_timestamp;
   logic                  p3_valid;

@@ -82,9 +82,18 @@ module sooke_ft
   logic       indirect_valid;
 
   // Each enable holds its domain reset, so that a synchronous reset reaches
-  // registers behind a closed gate.
-  assign pipeline_enable = !rst_n | !core_ready | port_busy | board_busy | req_valid | aging_valid | indirect_valid;
-  assign learn_enable    = !rst_n | learn_busy | (head_valid & head_opcode == 2'd1);
+  // registers behind a closed gate. The gates are clocked about 300 ps ahead
+  // of the registers, so the reset is registered once before it enters an
+  // enable, and the request port runs on the free clock so that req_valid
+  // needs no path into one.
+  logic reset_registered;
+
+  always_ff @(posedge clk) begin
+    reset_registered <= !rst_n;
+  end
+
+  assign pipeline_enable = reset_registered | !core_ready | port_busy | board_busy | aging_valid | indirect_valid;
+  assign learn_enable    = reset_registered | learn_busy | (head_valid & head_opcode == 2'd1);
 
   clock_gate pipeline_gate (
     .clk         (clk),
@@ -111,7 +120,7 @@ module sooke_ft
   logic         stat_request;
 
   request_port request (
-    .clk            (pipeline_clk),
+    .clk            (clk),
     .rst_n          (rst_n),
     .core_ready     (core_ready),
     .req_valid      (req_valid),
@@ -332,6 +341,7 @@ module sooke_ft
   logic         write_valid;
   logic [119:0] write_key;
   logic [63:0]  write_word;
+  logic [119:0] p2_key;
   logic [119:0] p3_key;
   logic [3:0]   bank_valid;
   logic [3:0]   bank_equal;
@@ -350,7 +360,7 @@ module sooke_ft
       .write_valid (write_valid),
       .write_key   (write_key),
       .write_word  (write_word),
-      .compare_key (p3_key),
+      .compare_key (p2_key),
       .entry_valid (bank_valid[w]),
       .entry_equal (bank_equal[w]),
       .entry_key   (bank_key[w*120 +: 120]),
@@ -382,6 +392,7 @@ module sooke_ft
     .p1_timestamp       (p1_timestamp),
     .p2_index           (p2_index),
     .p2_way             (p2_way),
+    .p2_key             (p2_key),
     .p3_slot            (p3_slot),
     .p3_key             (p3_key),
     .bank_valid         (bank_valid),
@@ -624,6 +635,7 @@ module sooke_ft
   table_access access (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .reset_registered    (reset_registered),
     .axi_rst_n           (axi_rst_n),
     .test_enable         (scan_en),
     .core_ready          (core_ready),

@@ -5,6 +5,7 @@
 module table_access (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_registered,
   input  logic         axi_rst_n,
   input  logic         test_enable,
   input  logic         core_ready,
@@ -181,7 +182,7 @@ module table_access (
   logic statistics_clk;
   logic statistics_enable;
 
-  assign statistics_enable = stat_request | stat_hit | stat_insert | stat_learn_fail | ~rst_n;
+  assign statistics_enable = stat_request | stat_hit | stat_insert | stat_learn_fail | reset_registered;
 
   clock_gate statistics_gate (
     .clk         (clk),

@@ -19,7 +19,7 @@ module way_bank
   input  logic [119:0] write_key,
   input  logic [63:0]  write_word,
 
-  // P4 compare
+  // P3 compare
   input  logic [119:0] compare_key,
   output logic         entry_valid,
   output logic         entry_equal,
@@ -67,14 +67,15 @@ module way_bank
   // Read registers
   // --------------------------------------------------------------------------
 
+  // The key compare is registered with the read data, which takes it off the
+  // P4 select path. compare_key is the P2 key, which reaches P3 with this read.
   always_ff @(posedge clk) begin
     half_select <= read_index[0];
     entry_valid <= key_read_valid;
+    entry_equal <= key_read_key == compare_key;
     entry_key   <= key_read_key;
     entry_word  <= counter_read_word[half_select];
   end
-
-  assign entry_equal = entry_key == compare_key;
 
   // --------------------------------------------------------------------------
   // Checks
