@@ -41,10 +41,15 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um, while the tree routes on
-# M5 at about 19
+# M5 at about 19.
+# The tree builder's obstruction handling moves every branch point that falls
+# on a key bank to the centre channel, which left west-column branches with
+# 100 to 130 um nets and 434 ps of slew at leaf buffers. Without it the
+# points stay where the tree puts them, and legalization only moves them off
+# the banks to the nearest row.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 
 # -----------------------------------------------------------------------------
 # SRAM branches
@@ -146,7 +151,9 @@ proc crossing_latency {from to} {
 # go in at its root, one at a time, until the two meet at the crossing
 # registers within half the allowed skew
 set core_latency [crossing_latency axi_clk clk]
-lassign [[$block findBTerm axi_clk] getFirstPinLocation] port_x port_y
+set port_box    [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set port_x      [$port_box xCenter]
+set port_y      [$port_box yCenter]
 set padding 0
 while {[set gap [expr {$core_latency - [crossing_latency clk axi_clk]}]] > $crossing_skew / 2.0} {
   if {$padding == 40} {
@@ -171,7 +178,7 @@ read_constraints
 estimate_parasitics -placement
 
 # Hold is fixed beyond the 5 ps uncertainty, for the next stepping's 10 ps
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

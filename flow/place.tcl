@@ -11,17 +11,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 
 # Transitions are repaired to about 96 ps, below the 120 ps limit, to leave
-# room for the next stepping's 90 ps
+# room for the next stepping's 90 ps. Gate cloning is off, because a cloned
+# clock gate splits its branch of the tree.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 
 # Legalization moves cells after the estimates that repair worked on, so a
 # second round runs on fresh ones
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement -incremental
 optimize_mirroring

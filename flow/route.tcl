@@ -38,7 +38,7 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

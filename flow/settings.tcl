@@ -111,9 +111,11 @@ set clock_wire_layer  M5
 set padding_buffer    BUFx4_ASAP7_75t_L
 set crossing_skew     30
 
-# SRAM clock pins hang this many buffer levels above the registers, so that
-# their 50 ps input hold is met without delay cells
-set sram_clock_lift   1
+# SRAM clock pins hang this many branch levels above the deepest branch, so
+# that their 50 ps input hold is met without delay cells. One level left the
+# macros 15 ps short at FF, because the branch's own buffer and wire to the
+# pins take about 47 ps.
+set sram_clock_lift   2
 set hold_margin       10
 
 # -----------------------------------------------------------------------------
