@@ -11,7 +11,14 @@ failing case, its severity, the fix now in the Sooke-FT Specification, and
 the test or run that covers it. A bench test is named by the testbench run
 that holds it, selected with ``+test=NAME``, and by its sequence within that
 run. Case F-1 was found by model checking the ordering rules (Sooke-FT
-Specification, section 4.4).
+Specification, section 4.4). Cases C-1 to C-3 come from a second review of
+four changes made after the first layout runs: the registered reset in the
+gate enables, the P0 skid register on the free clock, the key compare at P3
+and the learn buffer writes. The review worked resets at their minimum
+length alone and together, requests after a long idle, back-to-back updates
+across the P3 compare, indirect writes followed by requests, the learn queue
+under toggling ``lrn_ready``, and the latency and throughput figures, and
+found no other fault.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +143,32 @@ Specification, section 4.4).
      - P3 considers only older writers two to four slots ahead. A writer
        five or more ahead has written its bank before the read (rule 3).
      - ``test=findings``, sequence ``m1_p3_window``, pipeline model
+   * - C-1
+     - With every ``clk`` gate closed, software reads ``STATUS`` or a
+       statistic, and ``rst_n`` falls at the ``clk`` edge just before the
+       ``axi_clk`` edge that registers the read data. The gated core
+       registers see the reset only from its second edge, so the read
+       returns READY 1 and the count from before the reset.
+     - Low
+     - Stated in the Sooke-FT Interface Specification, sections 7.4 and
+       8.2: READY and the statistics read 0 from the second ``clk`` edge of
+       a core reset. The read path is not masked, because a read that meets
+       the reset's first edge races it either way.
+     - Not covered by a bench sequence
+   * - C-2
+     - The P3 compare was described as against the P2 key, which read
+       literally is the next operation's key, so COUNT A then COUNT B in
+       consecutive cycles would compare A's read data with B's key.
+     - Low
+     - Wording only: the specification names the operation's own key, held
+       by its P2 register while the macro reads.
+     - Every bench run with back-to-back hits, for example ``test=workload``
+   * - C-3
+     - Section 12.1 kept the planned P4 figure of 690 ps after the first
+       placement had shown P4 at about 865 ps, and gave no figure for the
+       new P3 compare path.
+     - Low
+     - The section now gives the miss that moved the compare and the P3
+       estimate.
+     - Runs r02 and r04
+

@@ -906,8 +906,8 @@ therefore waits, and runs once the table clear has ended.
 --------------
 
 The four statistics count the events of section 4.4. Each is a 32-bit
-counter that wraps, is cleared only by a core reset, and reads 0 while the
-core is in reset. They are counted in the ``clk`` domain. A read returns the
+counter that wraps, is cleared only by a core reset, and reads 0 from the
+second ``clk`` edge of a core reset on (section 8.2). They are counted in the ``clk`` domain. A read returns the
 exact count when no request has been accepted or answered in the 8 ``clk``
 cycles before its address transfers. During traffic the value read may lag
 by those cycles.
@@ -994,7 +994,10 @@ clear has ended and sees an empty table. An AXI access offered in the first
 cycle after ``axi_rst_n`` rises is sampled at the next edge and taken by the
 handshake of section 7.1. While only
 ``rst_n`` is low, the AXI port works normally, READY reads 0 and the
-statistics read 0. While only ``axi_rst_n`` is low, the request, response and
+statistics read 0 from the second ``clk`` edge of the reset on. A read whose
+data is registered at the first edge returns the values from just before
+the reset, because the reset reaches the gated core registers through one
+register stage (section 8.3). While only ``axi_rst_n`` is low, the request, response and
 learn ports work normally. ``AGING_INTERVAL`` is then 0, so the scanner
 issues no new step, though a step already waiting for a slot may still be
 applied.

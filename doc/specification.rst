@@ -117,8 +117,9 @@ stages. Edge ``eN`` is the edge that ends stage ``PN`` of one operation.
      - Index registers drive all 12 macros, which sample at e2
    * - P3 read
      - e3
-     - Read data registered beside each macro, with each way's key compare
-       against the P2 key registered beside it. Target compares and
+     - Read data registered beside each macro. Each way compares the read
+       key with the operation's own key, which its P2 register holds while
+       the macro reads, and registers the result beside the read data. Target compares and
        youngest-older picks against entries two to four ahead, registered
        as one-hot selects
    * - P4 match
@@ -580,9 +581,11 @@ sit high in the tree, one for each of these groups: the pipeline and
 scoreboard, the learn unit and the statistics on ``clk``, and the AXI register
 block on ``axi_clk``. The P0 skid register, the aging scanner and the table
 access unit run on the free ``clk``. A gate is clocked about 300 ps before the
-registers below it, so its enable takes only register outputs, and a
-request's valid opens the pipeline gate one cycle later, from the P0 head
-register. With requests idle for 1,000 cycles the gates hold
+registers below it, so its enable takes only register outputs. The pipeline
+gate opens for the registered reset, a clear in progress, a request in the
+P0 head register or a stalled port, a live scoreboard entry, and a waiting
+aging step or indirect command, so a request's valid opens it one cycle
+after the request is taken. With requests idle for 1,000 cycles the gates hold
 standard-cell power to at most 15% of full load. The registers of the update
 loop and the scoreboard's word registers hang below one gate and are
 balanced together, so the gate's latency does not enter the loop's skew.
@@ -887,10 +890,12 @@ and wire. The long paths are the P1 key compare against every live entry and
 its stall, the P4 field select and the P5 loop. The stall does not gate the
 scoreboard's allocation. An entry is written in every cycle and its live bit
 is cleared on a stall, so the stall drives only a few enables. Moving the
-picks against entries two to four ahead to P3 leaves P4 at about 690 ps of
-its 860 ps. The per-way key compare was moved to P3 as well, after the first
-placement missed P4 by 4.3 ps (run r02). The compare then follows the macro's
-clock-to-output in P3, which is otherwise short. The P3 read registers sit beside their macros, whose 218 ps
+picks against entries two to four ahead to P3 was planned to leave P4 at
+about 690 ps of its 860 ps, but the first placement missed P4 by 4.3 ps (run
+r02), so the estimate was about 170 ps low. The per-way key compare was then
+moved to P3 as well. There it follows the macro's clock-to-output, which
+gives P3 about 500 ps of logic and wire (an estimate, since the macro view is
+typical-only). The P3 read registers sit beside their macros, whose 218 ps
 clock-to-output becomes about 240 ps with the 10% derate. That figure rests
 on a typical-only view and is an estimate. Hold is met at the fast and slow corners with 5 ps of
 uncertainty, and the base build keeps margin beyond it for the next
