@@ -4,7 +4,7 @@
 
 DESIGN      := sooke_ft
 FLOW_HOME   ?= /opt/orfs/flow
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 BUILD       ?= build
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE    ?= constraints/func.sdc
@@ -18,7 +18,8 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish ci-flow check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish handoff signoff congestion-map ci-flow check-floorplan \
+        check-floorplan-case clean-flow FORCE
 
 all: finish
 
@@ -107,6 +108,39 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
 
+# The global-route congestion picture, from the clock-tree database
+congestion-map: $(BUILD)/congestion/congestion.png
+
+$(BUILD)/congestion/congestion.png: $(BUILD)/cts/$(DESIGN).odb scripts/congestion_map.tcl
+	INPUT_DB=$< $(BACK_END) STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/congestion.log \
+	  scripts/congestion_map.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .sdc .lef _SS.lib _FF.lib)
+
+$(BUILD)/handoff/inputs.sha: $(BUILD)/finish/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/finish/$(DESIGN).spef flow/handoff.tcl $(OPEN_INPUTS),$(SETTINGS))
+
+handoff: $(HANDOFF_FILES)
+
+# Each timing view is written in a session with only its own corner loaded
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/inputs.sha
+	INPUT_DB=$(BUILD)/finish/$(DESIGN).odb SPEF_FILE=$(BUILD)/finish/$(DESIGN).spef CORNERS=$* STAGE_DIR=$(@D) \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/handoff_$*.log flow/handoff.tcl
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
+	test -s $@
+
+$(addprefix $(BUILD)/finish/$(DESIGN),.gds .v .spef .sdc): $(BUILD)/finish/$(DESIGN).odb
+	test -s $@
+
+$(HANDOFF)/$(DESIGN).%: $(BUILD)/finish/$(DESIGN).% $(HANDOFF)/inputs.sha
+	cp $< $@
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -131,6 +165,26 @@ ci-flow: global-place check-floorplan
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route finish cases)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The sign-off command and the own checks on the final database. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_CORES ?= 8
+FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
+OWN_CHECKS    := check-floorplan check-scan check-cells check-reset check-power
+
+signoff: finish handoff
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CELL_DB=$(FINAL_DB) \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(OWN_CHECKS)) own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------
 # Continuous integration

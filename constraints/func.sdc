@@ -30,7 +30,14 @@ set_case_analysis 0 [get_ports scan_en]
 # Environment
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing model would count the clock ports' driver into every arc, so the
+# hand-off views are written with ideal clock ports
+if {[info exists ::timing_view] && $::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_input_transition 0 [get_ports {clk axi_clk}]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load  5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" lrn_*]
 set_max_transition 120 [current_design]

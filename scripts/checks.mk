@@ -1,18 +1,22 @@
 # =============================================================================
-# checks.mk  Reset, scan and cell-mix checks with their bad cases
+# checks.mk  Reset, scan, cell-mix and idle-power checks with bad cases
 # =============================================================================
 
-DESIGN      ?= sooke_ft
-BUILD       ?= build
-OPENROAD    ?= openroad
-CHECKS      ?= $(BUILD)/checks
-SCAN_DB     ?= $(BUILD)/place/$(DESIGN).odb
-SCAN_CHAINS ?= $(BUILD)/global/scan_chains.txt
-CELL_DB     ?= $(BUILD)/place/$(DESIGN).odb
-CASES       := $(CHECKS)/cases
-RTL_LIST     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN        ?= sooke_ft
+BUILD         ?= build
+OPENROAD      ?= openroad
+CHECKS        ?= $(BUILD)/checks
+SCAN_DB       ?= $(BUILD)/place/$(DESIGN).odb
+SCAN_CHAINS   ?= $(BUILD)/global/scan_chains.txt
+CELL_DB       ?= $(BUILD)/place/$(DESIGN).odb
+POWER_NETLIST ?= $(BUILD)/finish/$(DESIGN).v
+POWER_SPEF    ?= $(BUILD)/finish/$(DESIGN).spef
+POWER_SDC     ?= constraints/func.sdc
+CASES         := $(CHECKS)/cases
+RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case
+.PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case \
+        check-power check-power-case
 
 # -----------------------------------------------------------------------------
 # Four-state reset check
@@ -68,3 +72,19 @@ check-cells-case:
 	grep -q "^FAIL slvt_share" $(CASES)/bad_cell_mix.log
 	grep -q "^FAIL hold_buffer_area" $(CASES)/bad_cell_mix.log
 	grep -q "^FAIL cell_mix" $(CASES)/bad_cell_mix.log
+
+# -----------------------------------------------------------------------------
+# Idle power
+# -----------------------------------------------------------------------------
+
+check-power:
+	CHECK_WORK=$(CHECKS)/power scripts/idle_power.sh $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC)
+
+# The check must reject a netlist whose clock gates never close
+check-power-case:
+	mkdir -p $(CASES)
+	sed -f tests/cases/open_clock_gates.sed $(POWER_NETLIST) > $(CASES)/open_clock_gates.v
+	! cmp -s $(POWER_NETLIST) $(CASES)/open_clock_gates.v
+	! CHECK_WORK=$(CASES)/power scripts/idle_power.sh $(CASES)/open_clock_gates.v $(POWER_SPEF) $(POWER_SDC) \
+	  > $(CASES)/open_clock_gates.log 2>&1
+	grep -q "^FAIL idle_power cells idle" $(CASES)/open_clock_gates.log

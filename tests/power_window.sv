@@ -1,0 +1,30 @@
+// ============================================================================
+// power_window.sv  Activity dump of the design up to a set time
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The SAIF writer counts every signal from time zero and adds a toggle for
+// each bit that is high when the dump opens. The dump therefore always opens
+// at time zero, and a window is the difference of two dumps that end at its
+// two edges.
+module power_window;
+
+  real   end_ns;
+  string dump_file;
+
+  initial begin
+    if ($value$plusargs("dump_end_ns=%f", end_ns) &&
+        $value$plusargs("dump_file=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(0, sooke_ft_tb.dut);
+
+      #(end_ns);
+      $display("DUMP end %0.1f ns", $realtime);
+      $finish;
+    end
+  end
+
+endmodule
+
+bind sooke_ft_tb power_window power_window ();
