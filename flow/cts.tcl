@@ -78,9 +78,12 @@ proc branch_buffers {net {depth 0}} {
   return $found
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# nearest branch that stands the set number of levels above the registers
-# of its tree. The branches are found before any buffer is added.
+# Each SRAM gets a buffer of its own, fed from the nearest branch that stands
+# the set number of levels above the registers of its tree. The buffer sits
+# beside its branch buffer and drives the long wire to the macro: placed at
+# the macro's pins, it took that wire on its input, which reached 150 ps of
+# transition after routing. The branches are found before any buffer is
+# added.
 set trees {}
 set pins  {}
 foreach {iterm name} $sram_pins {
@@ -121,7 +124,8 @@ dict for {sram members} $pins {
   foreach {iterm name} $members {
     $iterm connect $net
   }
-  $buffer setLocation $pin_x $pin_y
+  lassign [$nearest getLocation] branch_x branch_y
+  $buffer setLocation $branch_x $branch_y
   $buffer setPlacementStatus PLACED
   puts [format "%-44s from %s" $sram [$nearest getName]]
   incr index

@@ -10,8 +10,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
-# Transitions are repaired to about 96 ps, below the 120 ps limit, to leave
-# room for the next stepping's 90 ps. Gate cloning is off, because a cloned
+# Transitions are repaired to about 84 ps, below the 120 ps limit. With
+# 96 ps, twelve data pins came out at 121 to 136 ps once the routed wires
+# were extracted, and the next stepping's limit is 90 ps. Gate cloning is off, because a cloned
 # clock gate splits its branch of the tree.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

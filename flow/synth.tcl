@@ -41,6 +41,12 @@ proc map_cells {} {
 # Count by module
 # -----------------------------------------------------------------------------
 
+# The scoreboard's register arrays become one register a word before the
+# generic passes. Left to them, its 16 keys were widened into two 960-bit
+# words, which renamed the flops so that none matched the RTL's registers.
+yosys proc
+memory -nowiden scoreboard*
+
 # Generic logic with the hierarchy kept, then a mapped copy for the count
 synth -top $design -run :fine
 select -assert-none {t:$dlatch} {t:$adlatch} {t:$dlatchsr} {t:$_DLATCH*} {t:$_DLATCHSR*}

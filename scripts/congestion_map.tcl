@@ -14,7 +14,7 @@ tee -file $out/global_route.txt -quiet {
 lassign [overflow_counts $out/global_route.txt] total maximum
 puts [format "overflow total %d maximum %d" $total $maximum]
 
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option [list "Heat Maps/Routing Congestion" true] \

@@ -45,6 +45,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Constant outputs
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "writes are answered OKAY or SLVERR and reads always OKAY (Sooke-FT Interface Specification, sections 2.5 and 7.1)"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
