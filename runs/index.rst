@@ -6,8 +6,8 @@ Sooke-FT Runs
 ============
 
 Each run that decided something has a record in this folder. The table
-gives the figures of each run at the stage that it reached. Setup and hold
-are at the SS corner (0.63 V, 100 C) with 5% OCV and 30 ps and 5 ps of
+gives the figures of each run at the stage that it reached, from the
+sign-off command where it ran. Setup and hold are at the SS corner (0.63 V, 100 C) with 5% OCV and 30 ps and 5 ps of
 uncertainty. Overflow is the global router's total and maximum overflow.
 
 .. list-table::
@@ -53,6 +53,17 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - not run
      - 7,255 (after the tree)
      - 49,930 after the tree
+
+   * - r04
+     - 403716f, 03613fd
+     - GDS and sign-off run
+     - +20.4
+     - 0.0
+     - +22.6 (SS), +3.9 (FF)
+     - 0 / 0
+     - 0
+     - 7,315
+     - 49,781
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

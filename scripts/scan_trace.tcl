@@ -6,7 +6,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set work  $::env(CHECK_WORK)
 
-write_verilog -remove_cells {TAPCELL*} $work/netlist.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $work/netlist.v
 
 # -----------------------------------------------------------------------------
 # Net drivers
