@@ -7,8 +7,9 @@ Sooke-FT Integration Notes
 
 Sooke-FT is one flat hard block, ``sooke_ft``, in ASAP7. Each switch pipe
 holds one. It is a rectangle 1.5 times as wide as it is tall, first
-estimated at 198 x 132 um. The first placement has a die of 210.60 x 140.40
-um, and the hand-off LEF will give the final outline.
+estimated at 198 x 132 um. The routed block has a die of 210.60 x 140.40 um
+and a core of 206.28 x 136.08 um (runs r04 and r05), which the hand-off LEF
+gives.
 Every port and register, and the behaviour behind them, is specified in the
 Sooke-FT Interface Specification. These notes give what the chip's top level
 must provide and what it receives.
@@ -95,10 +96,12 @@ table before it takes requests.
 5. Hand-off views
 =================
 
-The views below are to be built from a clean checkout into
-``build/handoff/``, once for the base revision and once for the ECO revision.
-The make target that builds them does not exist yet, because the block has
-not been routed. The table below lists the views.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+finished database. Each timing view is written in an OpenROAD session that
+loads only its own corner, with ideal clock ports, so that neither the fast
+view takes the slow corner's delays nor every arc carries the clock port's
+driver. The views of the ECO revision do not exist yet. The table below
+lists the views.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +110,22 @@ not been routed. The table below lists the views.
    * - View
      - Content
    * - GDS
-     - Full layout, with the macros' layout merged
+     - Full layout. The macros are empty cells of their names, because the
+       kit's memory views have no layout
    * - LEF abstract
      - Outline, signal pins on M4 (west and east) and M5 (north and south),
-       supply pins on M8 and M9, obstructions over the whole block on M1 to
-       M7 and on M8 and M9 outside the supply pins
+       supply pins on M8 and M9, and obstructions over the layers that the
+       block uses (``write_abstract_lef -bloat_occupied_layers``)
    * - Liberty
-     - Timing model of the routed block at the SS, TT and FF corners
+     - Timing model of the routed block with its extracted parasitics, at
+       the SS and FF corners
    * - Netlist
-     - Final Verilog netlist after scan and, for the ECO revision, the
-       ECO
+     - Final Verilog netlist, with scan
    * - SPEF
      - Extracted parasitics of the final routed block
    * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes
+     - The ``func`` constraints as the finishing session read them, with the
+       port budgets resolved to numbers
 
 6. Power
 ========
@@ -142,8 +147,10 @@ macros) and the standard-cell power of the sustained workload run.
 
 These figures are estimates and are marked so wherever they appear:
 
-* the outline of 198 x 132 um, until the measured die replaces it;
 * every timing figure on a path through a macro, because the macros have
   only typical Liberty views, to which a 10% derate is applied;
 * the macro powers of 1.5 and 0.9 mW, which are assumptions of the plan;
+* the sign-off power and IR drop, which add those macro powers to the power
+  tables of the macros' typical-only views (2.7 mW a key bank and 5.2 mW a
+  counter bank in the workload, run r04);
 * the cell counts before the first synthesis.
