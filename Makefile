@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish handoff signoff congestion-map ci-flow check-floorplan \
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
 all: finish
@@ -170,13 +170,22 @@ clean-flow:
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# Run-time copies of the macros' Liberty views for the sign-off command
+MACRO_VIEWS := $(addprefix $(BUILD)/macro_views/,fakeram_256x128.lib fakeregfile_128x64.lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.tcl
+	mkdir -p $(@D)
+	tclsh scripts/macro_views.tcl $< $@
+
 # The sign-off command and the own checks on the final database. Every part
 # runs, and the target fails if any part failed.
 SIGNOFF_CORES ?= 8
 FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
 OWN_CHECKS    := check-floorplan check-scan check-cells check-reset check-power
 
-signoff: finish handoff
+signoff: finish handoff macro-views
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
@@ -194,11 +203,11 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 CI_CORES    ?= 6
 
-ci-function:
+ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci-function
 
-ci-early: $(BUILD)/global/$(DESIGN).odb
+ci-early: $(BUILD)/global/$(DESIGN).odb macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
 
 ci: ci-function ci-flow ci-early check-floorplan-case check-reset check-reset-case

@@ -78,12 +78,13 @@ proc branch_buffers {net {depth 0}} {
   return $found
 }
 
-# Each SRAM gets a buffer of its own, fed from the nearest branch that stands
-# the set number of levels above the registers of its tree. The buffer sits
-# beside its branch buffer and drives the long wire to the macro: placed at
-# the macro's pins, it took that wire on its input, which reached 150 ps of
-# transition after routing. The branches are found before any buffer is
-# added.
+# Each SRAM gets a chain of buffers of its own, fed from the nearest branch
+# that stands the set number of levels above the registers of its tree. The
+# first buffer sits beside its branch buffer and the others are spread
+# along the way to the macro's pins, one every 40 um at most. One buffer at
+# the pins took a 55 to 95 um wire on its input (150 ps of transition after
+# routing), and one at the branch drove it to the pins (290 ps). The
+# branches are found before any buffer is added.
 set trees {}
 set pins  {}
 foreach {iterm name} $sram_pins {
@@ -92,8 +93,9 @@ foreach {iterm name} $sram_pins {
   }
   dict lappend pins [[$iterm getInst] getName] $iterm $name
 }
-set master [[ord::get_db] findMaster $clock_buffer]
-set index  0
+set master  [[ord::get_db] findMaster $clock_buffer]
+set index   0
+set segment [expr {40 * $dbu}]
 dict for {sram members} $pins {
   lassign $members iterm name
   set branches [dict get $trees $name]
@@ -116,18 +118,25 @@ dict for {sram members} $pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
-  set net    [odb::dbNet_create $block sram_clk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach {iterm name} $members {
-    $iterm connect $net
-  }
   lassign [$nearest getLocation] branch_x branch_y
-  $buffer setLocation $branch_x $branch_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%-44s from %s" $sram [$nearest getName]]
+  set stages [expr {max(1, int(ceil(double($best) / $segment)))}]
+  set source [[$nearest findITerm Y] getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_${index}_$stage]
+    set net    [odb::dbNet_create $block sram_clk_${index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set x [expr {round($branch_x + ($pin_x - $branch_x) * double($stage) / $stages)}]
+    set y [expr {round($branch_y + ($pin_y - $branch_y) * double($stage) / $stages)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  foreach {iterm name} $members {
+    $iterm connect $source
+  }
+  puts [format "%-44s from %s, %d buffers" $sram [$nearest getName] $stages]
   incr index
 }
 estimate_parasitics -placement

@@ -26,13 +26,18 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
+# The kit's single view of each macro, without its own power tables, which
+# would count on top of the specification's macro power in [power]
+# (scripts/macro_views.tcl, make macro-views)
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+lib   = { typical = "build/macro_views/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib   = { typical = "build/macro_views/fakeregfile_128x64.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan
