@@ -64,6 +64,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,315
      - 49,781
+   * - r05
+     - 571c225
+     - make signoff from a clean checkout
+     - +4.4
+     - 0.0
+     - +18.8 (SS), +6.9 (FF)
+     - 0 / 0
+     - 0
+     - 7,440
+     - 51,313
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only
