@@ -590,9 +590,11 @@ standard-cell power to at most 15% of full load. The registers of the update
 loop and the scoreboard's word registers hang below one gate and are
 balanced together, so the gate's latency does not enter the loop's skew.
 
-The SRAM clock pins hang on an early branch of the tree. The macros then see
-the clock before the registers that drive them, which meets their 50 ps
-input hold without buffers.
+The SRAM clock pins hang on an early branch of the tree, two branch levels
+above the deepest, through a chain of clock buffers with one buffer every
+40 um at most on the way to the macro. The macros then see the clock before
+most of the registers that drive them, which meets most of their 50 ps
+input hold without delay cells; hold repair buffers the rest.
 
 The ``axi_clk`` tree is small, so its insertion delay is padded at its root to
 meet the ``clk`` tree within 30 ps at the registers of the crossing.
