@@ -74,6 +74,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,440
      - 51,313
+   * - r06
+     - 62be0a3
+     - sign-off run, figures recorded
+     - -1.7
+     - -4.0
+     - +15.6 (SS), +4.6 (FF)
+     - 0 / 0
+     - 0
+     - 7,409
+     - 50,905
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only
