@@ -74,7 +74,16 @@ Commit fcb5da5 buffers every wire over 50 um in the route-stage repair and
 repairs setup there with 10 ps of margin. Its run had not finished when this
 record was written.
 
-3. Not checked
+3. Own checks
+=============
+
+The own scripts ran on copies of the final database, netlist and SPEF, and
+all passed: the floorplan and scan targets, 4.83% SLVT and hold buffers at
+1.44% of the cell area, no unknown control output after reset, all 16 chains
+shifting 17,248 bits, and idle power at 5.3% of full load (1.58 mW against
+29.67 mW of standard-cell power).
+
+4. Not checked
 ==============
 
 The hand-off views were written (``build/handoff``: GDS 96 MB, LEF, SS and
