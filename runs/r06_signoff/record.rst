@@ -52,7 +52,7 @@ Every other check passed (``signoff.txt``), ir and rtl among them.
      - 1,632
      - 1,311
 
-The shift mode's setup slack is at least 2.39 ns at SS, and its hold slack
+The shift mode's setup slack is 2.37 ns at SS, and its hold slack
 equals the functional one. Clock skew is 48 ps, port-register skew 32 ps,
 and the worst clock-pin transition 25.6 ps at the typical corner.
 

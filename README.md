@@ -28,7 +28,7 @@ commit 62be0a3) unless another run is named. Each names its run.
 |---|---|---|---|
 | Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup WNS -1.7 ps at SS (5 endpoints, TNS -4.0 ps), +129.2 ps at TT, +188.6 ps at FF | r06 |
 | Hold | 5 ps uncertainty, SS and FF | +15.6 ps at SS, +4.6 ps at FF | r06 |
-| Scan shift mode | 200 MHz | setup +2,386 ps at SS, hold as in the functional mode | r06 |
+| Scan shift mode | 200 MHz | setup +2,374.5 ps at SS, hold as in the functional mode | r06 |
 | Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000) | r06, bench `test=workload` |
 | Latency | at most 8 cycles | 6 cycles | r06, bench `test=workload` |
 | Placed instances | about 50,000 | 50,905 standard cells without taps and fill | r06 |
