@@ -36,16 +36,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Two nets of 70 to 90 um, which the estimates passed, came out at 141 to
-# 164 ps once routed and extracted (r06), so long wires are buffered
-# whatever their estimate. The detailed router also took 2.8 ps from the
-# worst setup path there, so setup is repaired with 10 ps to spare.
-set route_wire_limit   50
-set route_setup_margin 10
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $route_wire_limit
-repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement -verbose
