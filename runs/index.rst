@@ -84,6 +84,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,409
      - 50,905
+   * - r07
+     - fcb5da5
+     - global route, stopped in detailed routing
+     - -9.2 (global route)
+     - -264.9
+     - +22.8 (SS), +7.7 (FF)
+     - 0 / 0
+     - not run
+     - not measured
+     - not measured
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -70,9 +70,9 @@ misses are five endpoints by 4.0 ps in all, on the path from
 ``match.p4_clear`` to the scoreboard's counter words
 (``worst_setup_SS.txt``); the global-route repair had left it at +1.1 ps.
 
-Commit fcb5da5 buffers every wire over 50 um in the route-stage repair and
-repairs setup there with 10 ps of margin. Its run had not finished when this
-record was written.
+Commit fcb5da5 tried a 50 um wire limit and 10 ps of setup margin in the
+route-stage repair. It cost about 10 ps of setup at global route and was
+taken back (run r07), so both misses remain open.
 
 3. Own checks
 =============

@@ -67,9 +67,10 @@ Closed:
   power.
 
 Open:
-- The two sign-off misses of r06 in `signoff/pending`. Commit fcb5da5
-  buffers wires over 50 um and repairs setup with 10 ps of margin in the
-  route stage; its run has not been judged.
+- The two sign-off misses of r06 in `signoff/pending`. A wire limit of
+  50 um and 10 ps of setup margin in the route-stage repair made setup
+  about 10 ps worse at global route and were taken back (r07). The two long
+  nets need a repair driven by their extracted transition.
 - The ECO revision (hold uncertainty 10 ps, transition 90 ps) and its own
   sign-off configuration.
 - Two mutants survive whose only effect is a clock gate left open while
