@@ -9,6 +9,8 @@ clock-tree database of r06, which has the same content, on 8 threads.
 
 .. code-block:: text
 
+   [INFO RSZ-0034] Found 535 slew violations.
+   [INFO RSZ-0037] Found 1629 long wires.
    [INFO RSZ-0038] Inserted 2557 buffers in 1951 nets.
 
 .. list-table::
@@ -27,8 +29,9 @@ clock-tree database of r06, which has the same content, on 8 threads.
      - 0 / 0
      - 0 / 0
 
-The limit applies to every net, so repair buffered almost 2,000 wires that
-met their transition, and setup lost about 10 ps at global route. The run
+The limit applies to every net, so repair found 1,629 wires over it besides
+the transitions that its 30% margin catches, and buffered 1,951 nets, most
+of which met their transition. Setup lost about 10 ps at global route. The run
 was stopped during detailed routing and the change was taken back (commit
 5564616), so the flow is again that of r06. A repair of the two nets needs a
 limit that follows the extracted transition of each net, on the routed
