@@ -86,3 +86,9 @@ min    = 1000000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 8
+
+# Outline at RTL freeze: 54% utilization, 1.5:1 (210.60 x 140.40 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 29500
+max    = 29600
