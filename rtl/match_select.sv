@@ -83,7 +83,8 @@ module match_select
   output logic                  p4_valid_bit,
   output logic [1:0]            p4_age,
   output logic [61:0]           p4_counters,
-  output logic                  p4_from_write_back,
+  output logic                  p4_fresh,
+  output logic                  p4_use_write_back,
   output logic                  p4_hit,
   output logic                  p4_learned,
   output logic                  p4_failed,
@@ -367,7 +368,8 @@ module match_select
     p4_valid_bit       <= valid_next;
     p4_age             <= age_next;
     p4_counters        <= counters;
-    p4_from_write_back <= from_write_back;
+    p4_fresh           <= insert | p3_kind[KIND_CLEAR];
+    p4_use_write_back  <= from_write_back & !insert & !p3_kind[KIND_CLEAR] & !p3_kind[KIND_WRITE];
     p4_hit             <= found;
     p4_learned         <= insert;
     p4_failed          <= failed;

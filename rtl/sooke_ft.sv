@@ -281,7 +281,8 @@ module sooke_ft
   logic                  p4_valid_bit;
   logic [1:0]            p4_age;
   logic [61:0]           p4_counters;
-  logic                  p4_from_write_back;
+  logic                  p4_fresh;
+  logic                  p4_use_write_back;
   logic                  p4_hit;
   logic                  p4_learned;
   logic                  p4_failed;
@@ -440,7 +441,8 @@ module sooke_ft
     .p4_valid_bit       (p4_valid_bit),
     .p4_age             (p4_age),
     .p4_counters        (p4_counters),
-    .p4_from_write_back (p4_from_write_back),
+    .p4_fresh           (p4_fresh),
+    .p4_use_write_back  (p4_use_write_back),
     .p4_hit             (p4_hit),
     .p4_learned         (p4_learned),
     .p4_failed          (p4_failed),
@@ -496,7 +498,8 @@ module sooke_ft
     .p4_valid_bit          (p4_valid_bit),
     .p4_age                (p4_age),
     .p4_counters           (p4_counters),
-    .p4_from_write_back    (p4_from_write_back),
+    .p4_fresh              (p4_fresh),
+    .p4_use_write_back     (p4_use_write_back),
     .p4_hit                (p4_hit),
     .p4_learned            (p4_learned),
     .p4_failed             (p4_failed),

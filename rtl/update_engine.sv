@@ -28,7 +28,8 @@ module update_engine
   input  logic                  p4_valid_bit,
   input  logic [1:0]            p4_age,
   input  logic [61:0]           p4_counters,
-  input  logic                  p4_from_write_back,
+  input  logic                  p4_fresh,
+  input  logic                  p4_use_write_back,
   input  logic                  p4_hit,
   input  logic                  p4_learned,
   input  logic                  p4_failed,
@@ -125,8 +126,10 @@ module update_engine
 
   // An insert and a clear start from zero, an indirect write from the
   // command. Only the plain forwarded case may take the write-back register.
-  assign fresh          = p4_learned | p4_clear;
-  assign use_write_back = p4_from_write_back & !fresh & !p4_write;
+  // Both selects come straight from P4 registers, because they steer all 62
+  // bits at the head of the P5 loop.
+  assign fresh          = p4_fresh;
+  assign use_write_back = p4_use_write_back;
   assign increment      = (p4_update & p4_hit) | p4_learned;
   assign added_length   = increment ? p4_length : '0;
 
