@@ -38,7 +38,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-OPEN_INPUTS := flow/open.tcl flow/settings.tcl $(SDC_FILE)
+# Each stage takes the kit's settings and its own group, so that a change
+# reruns only the stages that read it
+KIT_SETTINGS := flow/settings/kit.tcl
+OPEN_INPUTS  := flow/open.tcl $(KIT_SETTINGS) $(SDC_FILE)
+settings      = $(patsubst %,flow/settings/%.tcl,$(1))
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
 RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$(notdir $(@D)).log
 
@@ -47,28 +51,28 @@ CORNERS     := SS FF
 BACK_END    := CORNERS="$(CORNERS)"
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl,$(SETTINGS) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(KIT_SETTINGS) $(call settings,synth),$(SETTINGS) $(RTL_FILES))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(OPEN_INPUTS),$(SETTINGS))
+	$(call stamp,$< flow/floorplan.tcl $(OPEN_INPUTS) $(call settings,floorplan),$(SETTINGS))
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(OPEN_INPUTS),$(SETTINGS))
+	$(call stamp,$< flow/pdn.tcl $(OPEN_INPUTS) $(call settings,floorplan pdn),$(SETTINGS))
 
 $(BUILD)/global/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(OPEN_INPUTS),$(SETTINGS))
+	$(call stamp,$< flow/global_place.tcl $(OPEN_INPUTS) $(call settings,place),$(SETTINGS))
 
 $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS),$(SETTINGS))
+	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/cts.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/cts.tcl $(OPEN_INPUTS) $(call settings,clock repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/finish/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
 # -----------------------------------------------------------------------------
 # Stages

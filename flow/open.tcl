@@ -2,7 +2,8 @@
 # open.tcl  Libraries, design and constraints for an OpenROAD stage
 # =============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings/kit.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(NUM_THREADS)
 

@@ -3,6 +3,8 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/settings/pdn.tcl
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------

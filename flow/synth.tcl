@@ -3,7 +3,9 @@
 # =============================================================================
 
 yosys -import
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings/kit.tcl
+source $flow_dir/settings/synth.tcl
 set out $::env(STAGE_DIR)
 
 # -----------------------------------------------------------------------------

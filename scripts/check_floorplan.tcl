@@ -2,7 +2,10 @@
 # check_floorplan.tcl  Floorplan and scan targets on a placed database
 # =============================================================================
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow]
+foreach group {kit floorplan place} {
+  source $flow_dir/settings/$group.tcl
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
