@@ -18,13 +18,14 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
 all: finish
 
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Input stamps
@@ -71,7 +72,10 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
-$(BUILD)/finish/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(BUILD)/finish/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
 # -----------------------------------------------------------------------------
@@ -85,6 +89,7 @@ global-place: $(BUILD)/global/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+post-route: $(BUILD)/post_route/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -108,9 +113,14 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/route.tcl
 
+# Repair on extracted parasitics, with only new and resized cells moved and
+# only their nets routed again
+$(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/post_route.tcl
+
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
-	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
+	INPUT_DB=$(BUILD)/post_route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
 
 # The global-route congestion picture, from the clock-tree database
 congestion-map: $(BUILD)/congestion/congestion.png
@@ -168,7 +178,7 @@ check-floorplan-case: $(BUILD)/global/$(DESIGN).odb
 ci-flow: global-place check-floorplan
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route finish cases)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route post_route finish cases)
 
 # -----------------------------------------------------------------------------
 # Sign-off

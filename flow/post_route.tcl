@@ -1,0 +1,173 @@
+# =============================================================================
+# post_route.tcl  Repair on extracted parasitics, incremental route
+# =============================================================================
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/settings/repair.tcl
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+
+# The kit has one extraction rule set, read at both corners
+proc extract_and_read {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc timing_summary {file label} {
+  global corners
+  set summary [open $file a]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts $summary [format "%-28s %10.1f ps" "$label $check WNS $corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+      puts $summary [format "%-28s %10.1f ps" "$label $check TNS $corner" \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  puts $summary [format "%-28s %10d" "$label slew violations" [sta::max_slew_violation_count]]
+  puts $summary [format "%-28s %10d" "$label cap violations" [sta::max_capacitance_violation_count]]
+  close $summary
+}
+
+define_process_corner -ext_model_index 0 X
+extract_and_read $out/routed.spef
+file delete -force $out/post_route.txt
+timing_summary $out/post_route.txt before
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
+
+# -----------------------------------------------------------------------------
+# Cells and nets before repair
+# -----------------------------------------------------------------------------
+
+# Every placed cell is locked, so that legalization moves only what the
+# repair adds or resizes. Each net's pin list is kept to find the nets whose
+# wires no longer fit their pins.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set locked  {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# A resized cell keeps its place and its lock, so it is freed here to be
+# legalized with the new cells
+set added   {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Incremental route
+# -----------------------------------------------------------------------------
+
+# Wires stay on every net whose pins are unchanged. A net that lost or gained
+# a pin, or touches a moved or resized cell, is routed again from scratch.
+set touched [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+global_connect
+
+# The router takes every net with a guide as one to route, and routing
+# again nets that still hold their wires left millions of markers, so only
+# the touched nets keep their guides
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+
+set summary [open $out/post_route.txt a]
+puts $summary [format "%-28s %10d" "cells added" [llength $added]]
+puts $summary [format "%-28s %10d" "cells resized" [llength $resized]]
+puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
+puts $summary [format "%-28s %10d" "wires removed" $rerouted]
+close $summary
+
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+
+set markers [detailed_route_num_drvs]
+set summary [open $out/post_route.txt a]
+puts $summary [format "%-28s %10d" "DRC markers" $markers]
+close $summary
+
+# -----------------------------------------------------------------------------
+# Timing again
+# -----------------------------------------------------------------------------
+
+extract_and_read $out/repaired.spef
+timing_summary $out/post_route.txt after
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.txt
+
+write_db $out/$design.odb
+if {$markers > 0} {
+  error "detailed route leaves $markers DRC markers, see $out/drc.rpt"
+}
