@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk  Reset, scan, cell-mix and idle-power checks with bad cases
+# checks.mk  Own checks and reports with their bad cases
 # =============================================================================
 
 DESIGN        ?= sooke_ft
@@ -16,7 +16,7 @@ CASES         := $(CHECKS)/cases
 RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case \
-        check-power check-power-case
+        check-power check-power-case report-clock-tree report-clock-tree-case
 
 # -----------------------------------------------------------------------------
 # Four-state reset check
@@ -88,3 +88,35 @@ check-power-case:
 	! CHECK_WORK=$(CASES)/power scripts/idle_power.sh $(CASES)/open_clock_gates.v $(POWER_SPEF) $(POWER_SDC) \
 	  > $(CASES)/open_clock_gates.log 2>&1
 	grep -q "^FAIL idle_power cells idle" $(CASES)/open_clock_gates.log
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# CHECK_DB defaults to the global-placement database of the floorplan check,
+# so the report takes the final database unless CHECK_DB is given
+CLOCK_DB      =  $(if $(filter file undefined,$(origin CHECK_DB)),$(BUILD)/finish/$(DESIGN).odb,$(CHECK_DB))
+CHECK_SPEF    ?= $(basename $(CLOCK_DB)).spef
+CLOCK_CORNERS := SS FF
+CLOCK_TREE    =  NUM_THREADS=4 TABLE_CORNERS="$(CLOCK_CORNERS)" $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
+
+# One session a corner, each with only its own Liberty loaded
+report-clock-tree:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_tree.txt $(CLOCK_CORNERS:%=$(CHECKS)/clock_tree_%.txt)
+	for corner in $(CLOCK_CORNERS); do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CHECK_SPEF) CORNERS=$$corner STAGE_DIR=$(CHECKS) $(CLOCK_TREE) || exit 1; \
+	done
+
+# The report must stop on a database with no parasitics beside it, and on a
+# clock that the constraints do not define
+report-clock-tree-case:
+	mkdir -p $(CASES)/clock_tree
+	ln -sf $(abspath $(CLOCK_DB)) $(CASES)/clock_tree/$(DESIGN).odb
+	rm -f $(CASES)/clock_tree/$(DESIGN).spef
+	! CHECK_DB=$(CASES)/clock_tree/$(DESIGN).odb CHECK_SPEF=$(CASES)/clock_tree/$(DESIGN).spef CORNERS=SS \
+	  STAGE_DIR=$(CASES)/clock_tree $(CLOCK_TREE) > $(CASES)/missing_spef.log 2>&1
+	grep -q "^FAIL clock_tree parasitics .* not found" $(CASES)/missing_spef.log
+	! CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CLOCKS="clk core_clk" CORNERS=SS \
+	  STAGE_DIR=$(CASES)/clock_tree $(CLOCK_TREE) > $(CASES)/unknown_clock.log 2>&1
+	grep -q "^FAIL clock_tree clock core_clk not in the constraints" $(CASES)/unknown_clock.log
