@@ -1047,3 +1047,43 @@ sign-off run therefore times every path of the block, and there is no flat
 timing across a hierarchy to run. The 2% IR-drop limit is the block's alone
 here. At the chip level the grid's own drop down to the block's pins adds to
 it, as the Sooke-FT Integration Notes say in their power section.
+
+15. Next stepping
+=================
+
+The next stepping is made by an ECO on the routed database of the base
+revision and signed off with tighter hold and transition limits, which
+follow from test-chip correlation. The base revision tapes out on its own
+limits, and both revisions are delivered. The table below gives the limits
+of the next stepping against those of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Limit
+     - Base
+     - Next stepping
+   * - Hold uncertainty, every clock in both modes
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on signal nets
+     - 120 ps
+     - 90 ps
+   * - Setup at 940 MHz, with 30 ps of uncertainty
+     - met
+     - met
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+   * - Hold buffers, share of the cell area
+     - under 8%
+     - under 8%
+   * - Instances added or resized by the ECO
+     -
+     - at most 1,500
+
+The function, the macros, the ports, the clock gates and the clock-tree
+buffers are frozen. The ECO resizes cells and adds buffers and delay cells on
+data nets only, and every cell of the base keeps its place. Fill is taken
+out around a new or resized cell and put back afterwards.

@@ -1,0 +1,45 @@
+# =============================================================================
+# eco.mk  Next-stepping constraints and ECO plan
+# =============================================================================
+
+ECO_DIR := $(BUILD)/eco
+ECO_SDC := $(ECO_DIR)/constraints/func.sdc $(ECO_DIR)/constraints/shift.sdc
+
+.PHONY: eco-constraints report-eco-plan
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Each mode's SDC is the base file with its patch applied without fuzz, so a
+# change to the patched lines of the base stops the build instead of passing
+# through unnoticed
+eco-constraints: $(ECO_SDC)
+
+$(ECO_DIR)/constraints/%.sdc: constraints/%.sdc eco/%.sdc.patch
+	mkdir -p $(@D)
+	patch --quiet --fuzz=0 --reject-file=- --output=$@ $< eco/$*.sdc.patch
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+
+# Hold and transition misses under the ECO limits on a routed database and its
+# SPEF, one corner a session. No flow stage is run for it. The functional mode
+# alone is counted, because it times the scan inputs' hold as well. In the
+# shift mode the kit's clock-gate view passes no rising edge through a gate
+# held open, so the registers behind the gates would go untimed.
+PLAN_DB      ?= $(BUILD)/finish/$(DESIGN).odb
+PLAN_SPEF    ?= $(BUILD)/finish/$(DESIGN).spef
+PLAN_DIR     ?= $(ECO_DIR)/plan
+PLAN_THREADS ?= 4
+
+report-eco-plan: $(ECO_SDC)
+	@for corner in SS FF; do \
+	  run=$(PLAN_DIR)/func_$$corner; \
+	  mkdir -p $$run; \
+	  CORNERS=$$corner INPUT_DB=$(PLAN_DB) SPEF_FILE=$(PLAN_SPEF) SDC_FILE=$(ECO_DIR)/constraints/func.sdc \
+	    STAGE_DIR=$$run NUM_THREADS=$(PLAN_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $$run/plan.log scripts/eco_plan.tcl > /dev/null || exit 1; \
+	  cat $$run/plan.txt; echo; \
+	done
