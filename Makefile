@@ -73,7 +73,7 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/finish/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
@@ -133,27 +133,34 @@ $(BUILD)/congestion/congestion.png: $(BUILD)/cts/$(DESIGN).odb scripts/congestio
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .sdc .lef _SS.lib _FF.lib)
+# Each revision's views come from its own final database, SPEF and
+# functional constraints: $(1) revision, $(2) folder, $(3) SDC
+define handoff_views
+$(BUILD)/handoff/$(1)/inputs.sha: $(2)/$(DESIGN).odb $(3) FORCE
+	$$(call stamp,$$< $(2)/$(DESIGN).spef $(3) flow/handoff.tcl $$(OPEN_INPUTS),$$(SETTINGS))
 
-$(BUILD)/handoff/inputs.sha: $(BUILD)/finish/$(DESIGN).odb FORCE
-	$(call stamp,$< $(BUILD)/finish/$(DESIGN).spef flow/handoff.tcl $(OPEN_INPUTS),$(SETTINGS))
+# Each timing view is written in a session with only its own corner loaded
+$(BUILD)/handoff/$(1)/$(DESIGN)_%.lib: $(BUILD)/handoff/$(1)/inputs.sha
+	INPUT_DB=$(2)/$(DESIGN).odb SPEF_FILE=$(2)/$(DESIGN).spef SDC_FILE=$(3) CORNERS=$$* STAGE_DIR=$$(@D) \
+	  $$(OPENROAD) -no_init -no_splash -exit -log $$(@D)/handoff_$$*.log flow/handoff.tcl
+
+$(BUILD)/handoff/$(1)/$(DESIGN).lef: $(BUILD)/handoff/$(1)/$(DESIGN)_SS.lib
+	test -s $$@
+
+$(BUILD)/handoff/$(1)/$(DESIGN).%: $(2)/$(DESIGN).% $(BUILD)/handoff/$(1)/inputs.sha
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_views,base,$(BUILD)/finish,$(SDC_FILE)))
+$(eval $(call handoff_views,eco,$(ECO_DIR),$(ECO_DIR)/constraints/func.sdc))
+
+HANDOFF_FILES := $(foreach revision,base eco, \
+                   $(addprefix $(BUILD)/handoff/$(revision)/$(DESIGN),.gds .v .spef .sdc .lef _SS.lib _FF.lib))
 
 handoff: $(HANDOFF_FILES)
 
-# Each timing view is written in a session with only its own corner loaded
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/inputs.sha
-	INPUT_DB=$(BUILD)/finish/$(DESIGN).odb SPEF_FILE=$(BUILD)/finish/$(DESIGN).spef CORNERS=$* STAGE_DIR=$(@D) \
-	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/handoff_$*.log flow/handoff.tcl
-
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
-	test -s $@
-
 $(addprefix $(BUILD)/finish/$(DESIGN),.gds .v .spef .sdc): $(BUILD)/finish/$(DESIGN).odb
 	test -s $@
-
-$(HANDOFF)/$(DESIGN).%: $(BUILD)/finish/$(DESIGN).% $(HANDOFF)/inputs.sha
-	cp $< $@
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -193,21 +200,29 @@ $(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/
 	mkdir -p $(@D)
 	tclsh scripts/macro_views.tcl $< $@
 
-# The sign-off command and the own checks on the final database. Every part
-# runs, and the target fails if any part failed.
+# The sign-off command and the own checks on each revision's final
+# database. Every part runs, and the target fails if any part failed. The
+# reset check reads the RTL, which both revisions share, so it runs once.
 SIGNOFF_CORES ?= 8
 FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
-OWN_CHECKS    := check-floorplan check-scan check-cells check-reset check-power
+ECO_DB        := $(ECO_DIR)/$(DESIGN).odb
+ECO_CFG       := signoff/$(DESIGN)_eco.toml
+DB_CHECKS     := check-floorplan check-scan check-cells check-power report-clock-tree
+BASE_CHECK     = CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CELL_DB=$(FINAL_DB)
+ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB) CELL_DB=$(ECO_DB) \
+                 POWER_NETLIST=$(ECO_DIR)/$(DESIGN).v POWER_SPEF=$(ECO_DIR)/$(DESIGN).spef
 
-signoff: finish handoff macro-views
+signoff: finish eco handoff macro-views
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CELL_DB=$(FINAL_DB) \
-	    || failed="$$failed $$check"; \
+	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_eco || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory check-reset || failed="$$failed check-reset"; \
+	for check in $(DB_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(BASE_CHECK) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK) || failed="$$failed $$check-eco"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(OWN_CHECKS)) own checks passed and the command did not fail"
+	echo "signoff: both revisions ran, the own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -51,7 +51,7 @@
   "model": "model/sooke_ft_model.sv",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings/kit.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -43,3 +43,32 @@ report-eco-plan: $(ECO_SDC)
 	    $(OPENROAD) -no_init -no_splash -exit -log $$run/plan.log scripts/eco_plan.tcl > /dev/null || exit 1; \
 	  cat $$run/plan.txt; echo; \
 	done
+
+# -----------------------------------------------------------------------------
+# ECO database
+# -----------------------------------------------------------------------------
+
+# The post-route repair stage of the base, run on the base's final database
+# with the next stepping's constraints and margins, then the base's finish
+# stage for fill, GDS, netlist, SPEF and picture
+ECO_BASE   := $(BUILD)/finish/$(DESIGN).odb
+ECO_STAGE   = CORNERS="$(CORNERS)" SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) \
+              $(OPENROAD) -no_init -no_splash -exit
+
+.PHONY: eco
+eco: $(ECO_DIR)/$(DESIGN).odb
+
+$(ECO_DIR)/repair/inputs.sha: $(ECO_BASE) $(ECO_SDC) FORCE
+	$(call stamp,$< $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
+	INPUT_DB=$(ECO_BASE) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log flow/post_route.tcl
+
+$(ECO_DIR)/inputs.sha: $(ECO_DIR)/repair/$(DESIGN).odb FORCE
+	$(call stamp,$< $(ECO_SDC) flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha
+	INPUT_DB=$(ECO_DIR)/repair/$(DESIGN).odb $(ECO_STAGE) -log $(@D)/finish.log flow/finish.tcl
+
+$(addprefix $(ECO_DIR)/$(DESIGN),.gds .v .spef .sdc): $(ECO_DIR)/$(DESIGN).odb
+	test -s $@

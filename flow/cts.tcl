@@ -82,12 +82,13 @@ proc branch_buffers {net {depth 0}} {
 
 # Each SRAM gets a chain of buffers of its own, fed from the nearest branch
 # that stands the set number of levels above the registers of its tree. The
-# buffers are spread along the way to the macro's pins, one every 40 um at
-# most, and the last one sits at the pins. One buffer at the pins took a 55
-# to 95 um wire on its input (150 ps of transition after routing), one at
-# the branch drove it to the pins (290 ps), and a last buffer 40 um short of
-# the pins gave 93 to 119 ps at SS. The branches are found before any buffer
-# is added.
+# first buffer sits beside its branch buffer and the others are spread
+# along the way to the macro's pins, one every 40 um at most. One buffer at
+# the pins took a 55 to 95 um wire on its input (150 ps of transition after
+# routing), and one at the branch drove it to the pins (290 ps). A chain
+# that ended at the pins loaded its branch buffer with the first 40 um of
+# wire, which put 75 ps on the branch and its registers at global route.
+# The branches are found before any buffer is added.
 set trees {}
 set pins  {}
 foreach {iterm name} $sram_pins {
@@ -130,8 +131,8 @@ dict for {sram members} $pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
-    set x [expr {round($branch_x + ($pin_x - $branch_x) * double($stage + 1) / $stages)}]
-    set y [expr {round($branch_y + ($pin_y - $branch_y) * double($stage + 1) / $stages)}]
+    set x [expr {round($branch_x + ($pin_x - $branch_x) * double($stage) / $stages)}]
+    set y [expr {round($branch_y + ($pin_y - $branch_y) * double($stage) / $stages)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set source $net

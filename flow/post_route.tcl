@@ -5,6 +5,12 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/settings/repair.tcl
+source $flow_dir/settings/post_route.tcl
+
+# A revision's own margins, read over the base's
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -78,7 +84,8 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+set removal [expr {$keep_start_cells ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # A resized cell keeps its place and its lock, so it is freed here to be
@@ -107,8 +114,11 @@ check_placement -verbose
 # Incremental route
 # -----------------------------------------------------------------------------
 
-# Wires stay on every net whose pins are unchanged. A net that lost or gained
-# a pin, or touches a moved or resized cell, is routed again from scratch.
+# The nets whose pins changed are counted, but every signal net is routed
+# again from its guide. With the wires of unchanged nets kept, the router
+# took all nets as new in its first pass and ended with over a million
+# markers, and with only the changed nets' guides kept it left the others
+# open.
 set touched [dict create]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
@@ -125,31 +135,22 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 global_connect
 
-# The router takes every net with a guide as one to route, and routing
-# again nets that still hold their wires left millions of markers, so only
-# the touched nets keep their guides
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 
 set summary [open $out/post_route.txt a]
 puts $summary [format "%-28s %10d" "cells added" [llength $added]]
 puts $summary [format "%-28s %10d" "cells resized" [llength $resized]]
 puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
-puts $summary [format "%-28s %10d" "wires removed" $rerouted]
+puts $summary [format "%-28s %10d" "nets routed again" $rerouted]
 close $summary
 
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
