@@ -672,10 +672,15 @@ must accept the result of either serial order and no other.
        Requests ahead of it are answered normally. Aging steps and indirect
        commands go on.
    * - Response back-pressure (``rsp_ready`` low)
-     - Responses wait in order and none is lost. At most ``SB_DEPTH`` + 1
-       requests (25 at the largest build) are accepted beyond the
-       responses taken, and then ``req_ready`` stays low. Aging steps and
-       indirect commands go on, through a scoreboard entry kept for them.
+     - Responses wait in order and none is lost. With ``lrn_ready`` high,
+       exactly ``SB_DEPTH`` + 1 requests (17 at the built depth of 16) are
+       accepted beyond the responses taken, and ``req_ready`` then stays
+       low until a response is taken. The figure also holds after either
+       reset or both. Aging steps and indirect commands go on, through a
+       scoreboard entry kept for them. The last of those requests can wait
+       until no aging step or indirect command is in flight. With
+       ``AGING_INTERVAL`` from 1 to 7 the steps overlap, so it can wait for
+       as long as the scanner runs.
    * - AXI write and read in the same cycle
      - Both are served. A read whose ``s_axi_rvalid`` rises at the same
        edge as a write's ``s_axi_bvalid`` returns the value before the

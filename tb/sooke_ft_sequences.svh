@@ -712,11 +712,51 @@
     end
   endtask
 
+  // Offers requests back to back with rsp_ready low and leaves the block full
+  task automatic fill_to_capacity(key_t pool [$]);
+    int first;
+    int limit;
+
+    rsp_ready_percent = 0;
+    ticks(2);
+    first = requests_accepted;
+    send_pool_traffic(pool, REQUEST_CAPACITY + 8, 0, 30);
+
+    limit = 400;
+    while (requests_accepted - first < REQUEST_CAPACITY && limit > 0) begin
+      tick();
+      limit--;
+    end
+
+    for (int n = 0; n < CAPACITY_HOLD; n++) begin
+      if (req_ready !== 1'b0) begin
+        fail($sformatf("req_ready is %b %0d cycles after %0d requests were accepted with rsp_ready low",
+                       req_ready, n, requests_accepted - first));
+        break;
+      end
+      tick();
+    end
+
+    if (requests_accepted - first != REQUEST_CAPACITY)
+      fail($sformatf("%0d requests accepted with rsp_ready low, expected %0d",
+                     requests_accepted - first, REQUEST_CAPACITY));
+  endtask
+
+  // Exact capacity, then every held response in order
+  task automatic check_capacity(string where, key_t pool [$]);
+    sequence_name({"capacity_", where});
+    fill_to_capacity(pool);
+    rsp_ready_percent = 100;
+    drain();
+  endtask
+
   task automatic run_backpressure();
     key_t pool [$];
 
     for (int n = 0; n < 96; n++)
       pool.push_back(pool_key(12));
+
+    check_capacity("idle", pool);
 
     sequence_name("backpressure");
     for (int phase = 0; phase < 8; phase++) begin
@@ -764,7 +804,24 @@
           entry.valid = 0;
         write_entry(handle, entry);
       end
+
+      check_capacity($sformatf("phase_%0d", phase), pool);
     end
+
+    // Aging steps and an indirect read through the kept entry while full
+    sequence_name("capacity_aging_indirect");
+    set_aging_interval(24'($urandom_range(8, 16)));
+    fork
+      fill_to_capacity(pool);
+      begin
+        ticks($urandom_range(0, 30));
+        read_entry({2'($urandom_range(0, 3)), 8'($urandom_range(0, 11))});
+      end
+    join
+    rsp_ready_percent = 100;
+    drain();
+    stop_aging();
+    check_capacity("after_aging", pool);
 
     sequence_name("dense_mix");
     dense_mix();
@@ -1143,6 +1200,48 @@
     drain();
   endtask
 
+  // Each reset with the block full under response back-pressure, then the
+  // whole capacity again
+  task automatic capacity_across_resets(key_t pool [$]);
+    string cases [4] = '{"core", "axi", "both", "axi_command"};
+    int    held;
+
+    foreach (cases[c]) begin
+      sequence_name({"capacity_reset_", cases[c]});
+      fill_to_capacity(pool);
+      held = requests_accepted;
+      case (cases[c])
+        "core": core_reset();
+        "axi":  axi_reset();
+        "both": begin
+          fork
+            core_reset();
+            axi_reset();
+          join
+        end
+        // Read command in the core when the reset arrives
+        default: begin
+          start_command(0, {2'($urandom_range(0, 3)), 8'($urandom_range(0, 15))});
+          ticks($urandom_range(0, 4));
+          axi_reset();
+          command_busy   = 0;
+          command_window = 0;
+        end
+      endcase
+
+      // An AXI reset alone leaves the core full
+      if ((cases[c] == "axi" || cases[c] == "axi_command")
+          && (requests_accepted != held || req_ready !== 1'b0))
+        fail($sformatf("%0d requests accepted over an AXI reset alone with the block full",
+                       requests_accepted - held));
+
+      rsp_ready_percent = 100;
+      wait_core_ready();
+      drain();
+      check_capacity({"after_", cases[c]}, pool);
+    end
+  endtask
+
   task automatic run_resets();
     key_t        pool [$];
     key_t        flow;
@@ -1204,6 +1303,8 @@
     end
     check_register(ADDRESS_AGING_INTERVAL, 32'h00AB_CDEF);
     write_register(ADDRESS_AGING_INTERVAL, 32'h0);
+    check_capacity("core_reset_traffic", pool);
+    capacity_across_resets(pool);
 
     // A request waiting through the reset is taken when the clear ends
     sequence_name("core_reset_first_access");

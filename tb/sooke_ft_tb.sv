@@ -44,6 +44,11 @@ module sooke_ft_tb;
   localparam int CORE_RESET    = 4;
   localparam int AXI_RESET     = 2;
 
+  // Scoreboard depth of this build, which the bench may not read from dut
+  localparam int SB_DEPTH         = 16;
+  localparam int REQUEST_CAPACITY = SB_DEPTH + 1;
+  localparam int CAPACITY_HOLD    = 50;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -1180,6 +1185,8 @@ module sooke_ft_tb;
     logic [31:0] status;
     entry_t      entry;
     bit          found;
+    int          done_number;
+    bit          changed;
 
     do begin
       read_register(ADDRESS_STATUS, status);
@@ -1190,6 +1197,7 @@ module sooke_ft_tb;
     end while (status[1]);
     command_window = 0;
     command_busy   = 0;
+    done_number    = requests_accepted;
     if (command_deferred || deferred_armed) begin
       fail("a deferred command was never ordered against the requests");
       command_deferred = 0;
@@ -1221,8 +1229,16 @@ module sooke_ft_tb;
                      command_handle, entry.valid, entry.key, entry.age, entry.packets, entry.bytes,
                      command_candidates[$].valid, command_candidates[$].key, command_candidates[$].age,
                      command_candidates[$].packets, command_candidates[$].bytes));
-    else if (!model.age_known(command_handle) && command_candidates.size() == 1)
-      model.settle_age(command_handle, entry.age);
+    else if (!model.age_known(command_handle) && command_candidates.size() == 1) begin
+      // Requests keep running while ENTRY_* is read, so an age read before
+      // a later hit must not overwrite the model's newer one
+      changed = 0;
+      foreach (journal[j])
+        if (journal[j].number >= done_number && journal[j].handle == command_handle)
+          changed = 1;
+      if (!changed)
+        model.settle_age(command_handle, entry.age);
+    end
   endtask
 
   // One engine runs every command, for the same reason as the AXI engines
