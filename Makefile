@@ -73,7 +73,7 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/extract.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/finish/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
@@ -116,7 +116,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 # Repair on extracted parasitics, with only new and resized cells moved and
 # only their nets routed again
 $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
-	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/post_route.tcl
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef STAGE_DIR=$(@D) \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/extract.log flow/extract.tcl
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(RUN_STAGE) flow/post_route.tcl
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha

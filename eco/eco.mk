@@ -51,18 +51,20 @@ report-eco-plan: $(ECO_SDC)
 # The post-route repair stage of the base, run on the base's final database
 # with the next stepping's constraints and margins, then the base's finish
 # stage for fill, GDS, netlist, SPEF and picture
-ECO_BASE   := $(BUILD)/finish/$(DESIGN).odb
-ECO_STAGE   = CORNERS="$(CORNERS)" SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) \
-              $(OPENROAD) -no_init -no_splash -exit
+ECO_BASE      := $(BUILD)/finish/$(DESIGN).odb
+ECO_BASE_SPEF := $(BUILD)/finish/$(DESIGN).spef
+ECO_STAGE      = CORNERS="$(CORNERS)" SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) \
+                 $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: eco
 eco: $(ECO_DIR)/$(DESIGN).odb
 
 $(ECO_DIR)/repair/inputs.sha: $(ECO_BASE) $(ECO_SDC) FORCE
-	$(call stamp,$< $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< $(ECO_BASE_SPEF) $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
-	INPUT_DB=$(ECO_BASE) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log flow/post_route.tcl
+	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log \
+	  flow/post_route.tcl
 
 $(ECO_DIR)/inputs.sha: $(ECO_DIR)/repair/$(DESIGN).odb FORCE
 	$(call stamp,$< $(ECO_SDC) flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))

@@ -83,12 +83,12 @@ proc branch_buffers {net {depth 0}} {
 # Each SRAM gets a chain of buffers of its own, fed from the nearest branch
 # that stands the set number of levels above the registers of its tree. The
 # first buffer sits beside its branch buffer and the others are spread
-# along the way to the macro's pins, one every 40 um at most. One buffer at
-# the pins took a 55 to 95 um wire on its input (150 ps of transition after
-# routing), and one at the branch drove it to the pins (290 ps). A chain
-# that ended at the pins loaded its branch buffer with the first 40 um of
-# wire, which put 75 ps on the branch and its registers at global route.
-# The branches are found before any buffer is added.
+# along the way to the macro's pins, one every segment at most. One buffer
+# at the pins took a 55 to 95 um wire on its input (150 ps of transition
+# after routing), and one at the branch drove it to the pins (290 ps). A
+# chain that ended at the pins loaded its branch buffer with the first
+# segment of wire, which put 75 ps on the branch and its registers at
+# global route. The branches are found before any buffer is added.
 set trees {}
 set pins  {}
 foreach {iterm name} $sram_pins {
@@ -99,7 +99,7 @@ foreach {iterm name} $sram_pins {
 }
 set master  [[ord::get_db] findMaster $clock_buffer]
 set index   0
-set segment [expr {40 * $dbu}]
+set segment [expr {$sram_clock_segment * $dbu}]
 dict for {sram members} $pins {
   lassign $members iterm name
   set branches [dict get $trees $name]

@@ -17,14 +17,10 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-# The kit has one extraction rule set, read at both corners
-proc extract_and_read {spef} {
-  global platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+# The routed database's parasitics come from a session of its own, because
+# the extractor drops the router's patches from the database in memory
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_FILE)
 }
 
 proc timing_summary {file label} {
@@ -44,8 +40,6 @@ proc timing_summary {file label} {
   close $summary
 }
 
-define_process_corner -ext_model_index 0 X
-extract_and_read $out/routed.spef
 file delete -force $out/post_route.txt
 timing_summary $out/post_route.txt before
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
@@ -53,6 +47,9 @@ report_check_types -max_slew -max_capacitance -violators > $out/electrical_befor
 # -----------------------------------------------------------------------------
 # Cells and nets before repair
 # -----------------------------------------------------------------------------
+
+# Fill from a finished database goes first, so that the repair finds room
+remove_fillers
 
 # Every placed cell is locked, so that legalization moves only what the
 # repair adds or resizes. Each net's pin list is kept to find the nets whose
@@ -80,7 +77,6 @@ foreach net [$block getNets] {
 # Repair
 # -----------------------------------------------------------------------------
 
-remove_fillers
 global_route -start_incremental -allow_congestion
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -114,11 +110,8 @@ check_placement -verbose
 # Incremental route
 # -----------------------------------------------------------------------------
 
-# The nets whose pins changed are counted, but every signal net is routed
-# again from its guide. With the wires of unchanged nets kept, the router
-# took all nets as new in its first pass and ended with over a million
-# markers, and with only the changed nets' guides kept it left the others
-# open.
+# Wires stay on every net whose pins are unchanged. A net that lost or gained
+# a pin, or touches an added or resized cell, is routed again.
 set touched [dict create]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
@@ -135,22 +128,22 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 global_connect
-
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
 
 set summary [open $out/post_route.txt a]
 puts $summary [format "%-28s %10d" "cells added" [llength $added]]
 puts $summary [format "%-28s %10d" "cells resized" [llength $resized]]
 puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
-puts $summary [format "%-28s %10d" "nets routed again" $rerouted]
+puts $summary [format "%-28s %10d" "wires removed" $rerouted]
 close $summary
 
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
@@ -164,11 +157,17 @@ close $summary
 # Timing again
 # -----------------------------------------------------------------------------
 
-extract_and_read $out/repaired.spef
-timing_summary $out/post_route.txt after
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.txt
-
+# Written before extraction, which drops the router's patches
 write_db $out/$design.odb
 if {$markers > 0} {
   error "detailed route leaves $markers DRC markers, see $out/drc.rpt"
 }
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/repaired.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/repaired.spef
+}
+timing_summary $out/post_route.txt after
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.txt

@@ -12,3 +12,8 @@ set crossing_skew     30
 # macros 15 ps short at FF, because the branch's own buffer and wire to the
 # pins take about 47 ps.
 set sram_clock_lift   2
+
+# The last buffer of a chain drives the rest of the way to the macro's two
+# clock pins (50 fF). With 40 um segments that wire left 93 to 119 ps at the
+# pins at SS, so the segments are 20 um.
+set sram_clock_segment 20
