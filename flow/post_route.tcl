@@ -58,13 +58,11 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-set locked  {}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 set pins_before [dict create]
@@ -84,22 +82,66 @@ set removal [expr {$keep_start_cells ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# A resized cell keeps its place and its lock, so it is freed here to be
-# legalized with the new cells
-set added   {}
-set resized {}
+# A resized cell keeps its place and its lock. In the base it is freed to
+# be legalized with the new cells. A revision that keeps every start cell in
+# place takes back instead each resize that overlaps a locked neighbour.
+# Repair may have removed buffers, so the locked cells are listed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lappend locked $inst
+  }
+}
+set rows [dict create]
+foreach inst $locked {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+proc overlaps_row {inst rows} {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    return 0
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set added    {}
+set resized  {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend added $inst
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {$keep_start_cells && [overlaps_row $inst $rows]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr restored
+      continue
+    }
     lappend resized $inst
-    $inst setPlacementStatus PLACED
+    if {!$keep_start_cells} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
-detailed_placement
+set places [dict create]
 foreach inst $locked {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+    incr moved
+  }
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
@@ -142,6 +184,8 @@ global_connect
 set summary [open $out/post_route.txt a]
 puts $summary [format "%-28s %10d" "cells added" [llength $added]]
 puts $summary [format "%-28s %10d" "cells resized" [llength $resized]]
+puts $summary [format "%-28s %10d" "resizes taken back" $restored]
+puts $summary [format "%-28s %10d" "start cells moved" $moved]
 puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
 puts $summary [format "%-28s %10d" "wires removed" $rerouted]
 close $summary
