@@ -45,7 +45,8 @@ KIT_SETTINGS := flow/settings/kit.tcl
 OPEN_INPUTS  := flow/open.tcl $(KIT_SETTINGS) $(SDC_FILE)
 settings      = $(patsubst %,flow/settings/%.tcl,$(1))
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
-RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$(notdir $(@D)).log
+RUN_STAGE    = STAGE_DIR=$(@D) STAGE_LOG=$(@D)/$(notdir $(@D)).log $(OPENROAD) -no_init -no_splash -exit \
+               -log $(@D)/$(notdir $(@D)).log
 
 # From the clock tree on, every stage times SS and FF together
 CORNERS     := SS FF

@@ -170,6 +170,30 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The router takes new access points on the pins beside a placed or resized
+# cell, and a kept wire that ends on an old one stops it (DRT-1231), so the
+# nets of cells that abut a changed cell in its row are routed again too
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend neighbours [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 4}]
+foreach inst [concat $added $resized] {
+  set box [$inst getBBox]
+  foreach entry [dict get $neighbours [$box yMin]] {
+    lassign $entry low high other
+    if {$low > [$box xMax] + $reach || $high < [$box xMin] - $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -190,7 +214,35 @@ puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
 puts $summary [format "%-28s %10d" "wires removed" $rerouted]
 close $summary
 
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+# A pin that still has no access point stops the router. Its net loses its
+# wire and the router runs again, a few times at most. The pin is named only
+# in the stage's log.
+proc missing_access {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    return ""
+  }
+  set pin [lindex $found end]
+  return [list [file dirname $pin] [file tail $pin]]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+  } reason]} break
+  lassign [missing_access $::env(STAGE_LOG)] owner pin
+  if {$attempt == 4 || $owner eq ""} {
+    error "detailed route failed: $reason"
+  }
+  set net [[[$block findInst $owner] findITerm $pin] getNet]
+  puts "post_route: $owner/$pin has no access point, net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set markers [detailed_route_num_drvs]
 set summary [open $out/post_route.txt a]
