@@ -45,7 +45,7 @@ KIT_SETTINGS := flow/settings/kit.tcl
 OPEN_INPUTS  := flow/open.tcl $(KIT_SETTINGS) $(SDC_FILE)
 settings      = $(patsubst %,flow/settings/%.tcl,$(1))
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
-RUN_STAGE    = STAGE_DIR=$(@D) STAGE_LOG=$(@D)/$(notdir $(@D)).log $(OPENROAD) -no_init -no_splash -exit \
+RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit \
                -log $(@D)/$(notdir $(@D)).log
 
 # From the clock tree on, every stage times SS and FF together
@@ -73,10 +73,11 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
+
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/extract.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
-$(BUILD)/finish/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
+$(BUILD)/finish/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
 # -----------------------------------------------------------------------------
@@ -114,8 +115,9 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/route.tcl
 
-# Repair on extracted parasitics, with only new and resized cells moved and
-# only their nets routed again
+# Repair of the routed database on its extracted parasitics, with unchanged
+# cells locked. The base closed at the route stage, so finish takes the
+# routed database, and this stage serves a revision (eco/eco.mk) or a late fix.
 $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef STAGE_DIR=$(@D) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/extract.log flow/extract.tcl
@@ -123,7 +125,7 @@ $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
-	INPUT_DB=$(BUILD)/post_route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
 
 # The global-route congestion picture, from the clock-tree database
 congestion-map: $(BUILD)/congestion/congestion.png

@@ -1,5 +1,5 @@
 # =============================================================================
-# post_route.tcl  Repair on extracted parasitics, incremental route
+# post_route.tcl  Repair on extracted parasitics, then route again
 # =============================================================================
 
 set clock_tree_built 1
@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-# The routed database's parasitics come from a session of its own, because
-# the extractor drops the router's patches from the database in memory
+# The parasitics come from the session that wrote the database, after it
+# was written, because the extractor drops the router's patches from the
+# database in memory
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
@@ -149,11 +150,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
-# Incremental route
+# Route
 # -----------------------------------------------------------------------------
 
-# Wires stay on every net whose pins are unchanged. A net that lost or gained
-# a pin, or touches an added or resized cell, is routed again.
+# The nets whose pins changed are counted, and every net is then routed again
+# from its guide, as in the route stage. With the other nets' wires kept the
+# router stopped three times on pins without an access point (DRT-1231) and
+# then kept 335 markers against the kept wires through 64 passes (run r11).
 set touched [dict create]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
@@ -170,79 +173,27 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The router takes new access points on the pins beside a placed or resized
-# cell, and a kept wire that ends on an old one stops it (DRT-1231), so the
-# nets of cells that abut a changed cell in its row are routed again too
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend neighbours [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 4}]
-foreach inst [concat $added $resized] {
-  set box [$inst getBBox]
-  foreach entry [dict get $neighbours [$box yMin]] {
-    lassign $entry low high other
-    if {$low > [$box xMax] + $reach || $high < [$box xMin] - $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-
-set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 global_connect
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
 
 set summary [open $out/post_route.txt a]
 puts $summary [format "%-28s %10d" "cells added" [llength $added]]
 puts $summary [format "%-28s %10d" "cells resized" [llength $resized]]
 puts $summary [format "%-28s %10d" "resizes taken back" $restored]
 puts $summary [format "%-28s %10d" "start cells moved" $moved]
-puts $summary [format "%-28s %10d" "nets touched" [dict size $touched]]
-puts $summary [format "%-28s %10d" "wires removed" $rerouted]
+puts $summary [format "%-28s %10d" "nets with changed pins" [dict size $touched]]
+puts $summary [format "%-28s %10d" "nets routed" $rerouted]
 close $summary
 
-# A pin that still has no access point stops the router. Its net loses its
-# wire and the router runs again, a few times at most. The pin is named only
-# in the stage's log.
-proc missing_access {log} {
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {![llength $found]} {
-    return ""
-  }
-  set pin [lindex $found end]
-  return [list [file dirname $pin] [file tail $pin]]
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
-    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
-  } reason]} break
-  lassign [missing_access $::env(STAGE_LOG)] owner pin
-  if {$attempt == 4 || $owner eq ""} {
-    error "detailed route failed: $reason"
-  }
-  set net [[[$block findInst $owner] findITerm $pin] getNet]
-  puts "post_route: $owner/$pin has no access point, net [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
 
 set markers [detailed_route_num_drvs]
 set summary [open $out/post_route.txt a]
