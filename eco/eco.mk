@@ -13,12 +13,13 @@ ECO_SDC := $(ECO_DIR)/constraints/func.sdc $(ECO_DIR)/constraints/shift.sdc
 
 # Each mode's SDC is the base file with its patch applied without fuzz, so a
 # change to the patched lines of the base stops the build instead of passing
-# through unnoticed
+# through unnoticed. Patch refuses to write through a linked build folder, so
+# it writes to its output stream.
 eco-constraints: $(ECO_SDC)
 
 $(ECO_DIR)/constraints/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	mkdir -p $(@D)
-	patch --quiet --fuzz=0 --reject-file=- --output=$@ $< eco/$*.sdc.patch
+	patch --quiet --fuzz=0 --reject-file=- --output=- $< eco/$*.sdc.patch > $@
 
 # -----------------------------------------------------------------------------
 # Plan
@@ -63,8 +64,8 @@ $(ECO_DIR)/repair/inputs.sha: $(ECO_BASE) $(ECO_SDC) FORCE
 	$(call stamp,$< $(ECO_BASE_SPEF) $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
-	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl STAGE_LOG=$(@D)/repair.log \
-	  $(ECO_STAGE) -log $(@D)/repair.log flow/post_route.tcl
+	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log \
+	  flow/post_route.tcl
 
 $(ECO_DIR)/inputs.sha: $(ECO_DIR)/repair/$(DESIGN).odb FORCE
 	$(call stamp,$< $(ECO_SDC) flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
