@@ -985,7 +985,9 @@ outputs.
      - 0 while the table clear runs. It rises at least 256 and at most 264
        cycles after the first edge at which ``rst_n`` is high
    * - ``rsp_valid``, ``lrn_valid``
-     - 0 from the first edge at which ``rst_n`` is low
+     - 0 from the second edge at which ``rst_n`` is low (section 8.3). After
+       power-up the first edge can leave a stale 1, on which no transfer
+       takes place
      - 0 until a response or record exists
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 0 from the first edge at which ``axi_rst_n`` is low

@@ -560,14 +560,16 @@ module sooke_ft_tb;
     if (!core_reset_seen && core_low_edges == 0)
       return;
 
-    // Outputs while the reset or the clear holds the core
+    // Outputs while the reset or the clear holds the core. The response and
+    // learn registers sit behind clock gates, which take the reset from its
+    // second edge.
     if (core_low_edges > 0) begin
       if (req_ready !== 1'b0)
         fail("req_ready is not 0 during the core reset");
-      if (rsp_valid !== 1'b0)
-        fail("rsp_valid is not 0 during the core reset");
-      if (lrn_valid !== 1'b0)
-        fail("lrn_valid is not 0 during the core reset");
+      if (core_low_edges > 1 && rsp_valid !== 1'b0)
+        fail("rsp_valid is not 0 from the second edge of the core reset");
+      if (core_low_edges > 1 && lrn_valid !== 1'b0)
+        fail("lrn_valid is not 0 from the second edge of the core reset");
     end else begin
       if (req_ready === 1'b1)
         ready_risen = 1;
