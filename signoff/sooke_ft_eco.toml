@@ -16,10 +16,8 @@ gds   = "build/eco/sooke_ft.gds"
 # -----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/finish/sooke_ft.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out around each added or resized cell and put back once it is placed"
+start = "build/finish/sooke_ft.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
 # -----------------------------------------------------------------------------
 # Modes
