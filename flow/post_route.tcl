@@ -19,11 +19,7 @@ set block [ord::get_db_block]
 
 # The parasitics come from the session that wrote the database, after it
 # was written, because the extractor drops the router's patches from the
-# database in memory. Placement estimates are set up first, so that every
-# net that the repair makes or changes is timed with an estimate of its
-# wire. Without them such nets had no wire at all (EST-0027), and the ECO
-# of run r12 sized its buffers for their pin load alone.
-estimate_parasitics -placement
+# database in memory
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
