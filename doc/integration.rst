@@ -5,152 +5,545 @@ Sooke-FT Integration Notes
 1. Block
 ========
 
-Sooke-FT is one flat hard block, ``sooke_ft``, in ASAP7. Each switch pipe
-holds one. It is a rectangle 1.5 times as wide as it is tall, first
-estimated at 198 x 132 um. The routed block has a die of 210.60 x 140.40 um
-and a core of 206.28 x 136.08 um (runs r04 and r05), which the hand-off LEF
-gives.
-Every port and register, and the behaviour behind them, is specified in the
-Sooke-FT Interface Specification. These notes give what the chip's top level
-must provide and what it receives.
+Sooke-FT (``sooke_ft``) is the flow-state exact-match table of one switch
+pipe, and each of the chip's eight pipes holds one. It takes requests from
+the parser on its west edge and sends responses to the action stage on its
+east edge. Learn records leave for the control-plane queue on the north
+edge, where the AXI4-Lite port, the clocks and the resets also enter. It is
+one flat hard block in ASAP7 with 12 SRAM macros. The ports and registers,
+and the behaviour behind them, are specified in the Sooke-FT Interface
+Specification. These notes give what the chip's top level must provide and
+what it receives.
 
-2. Ports and budgets
-====================
+Two revisions are delivered. The base revision tapes out in the current
+stepping. The ECO revision serves the next stepping, which signs off with
+tighter hold and transition limits (Sooke-FT Specification, section 15). It
+is made by a script on the routed database of the base that only adds
+buffers and resizes cells. The function, the macros, the ports, the clock
+gates and the clock-tree buffers are frozen, and every cell of the base
+keeps its place. The outline and pins of section 3 therefore serve both
+revisions. Section 8 gives what differs between them.
 
-The table below summarizes the interfaces. Budgets are input and output
-delays for the logic outside the block, counted from the mean clock arrival
-at the block's registers, with minimum delays of 0 ps. The full port list is
-in section 2 of the Sooke-FT Interface Specification.
+2. Hand-off views
+=================
+
+``make handoff`` writes one set of views for each revision, those of the
+base into ``build/handoff/base/`` and those of the ECO revision into
+``build/handoff/eco/``. The base views come from the final database of the
+base and its functional constraints. The ECO views come from the final
+database of the ECO and the next stepping's functional constraints, and the
+ECO database is built first where it is missing. One script writes the
+timing and abstract views of both revisions. The table below lists the
+files of one revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 14 18 34
+   :widths: 16 22 62
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``sooke_ft.gds``
+     - Full layout, streamed from the final database with the kit's cell
+       layouts. The macros are empty cells of their names
+       (``fakeram_256x128``, ``fakeregfile_128x64``), because the kit has
+       no layout for them.
+   * - LEF abstract
+     - ``sooke_ft.lef``
+     - Outline (``CLASS BLOCK``), signal pins on M4 (west and east) and M5
+       (north and south), supply pins on M8 and M9, and obstructions over
+       every layer that the block occupies
+       (``write_abstract_lef -bloat_occupied_layers``). It is written in the
+       SS session.
+   * - Liberty, SS
+     - ``sooke_ft_SS.lib``
+     - Timing model of the routed block with its extracted parasitics at
+       the slow corner (SS, 0.63 V, 100 C), library ``sooke_ft_SS``
+   * - Liberty, FF
+     - ``sooke_ft_FF.lib``
+     - The same at the fast corner, library ``sooke_ft_FF``
+   * - Netlist
+     - ``sooke_ft.v``
+     - Final Verilog netlist, with scan
+   * - SPEF
+     - ``sooke_ft.spef``
+     - Parasitics extracted from the final database with the kit's one set
+       of rules, which serves both corners
+   * - SDC
+     - ``sooke_ft.sdc``
+     - The functional constraints as the finishing session read them
+
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner, because with both corners loaded the fast view would take the slow
+corner's clock-to-output and hide hold misses at the top. For these sessions
+the functional constraints leave the clock ports ideal, with no driving cell
+and a transition of 0 ps, since a timing model would otherwise count the
+clock driver into every arc. Data inputs keep the driver of section 4. The
+views of both revisions have the same library and cell names, so a timing
+run at the top must read the views of one revision only.
+
+The SDC view is written by the finishing session, with propagated clocks,
+and differs from the sign-off constraints where the flow changes them.
+``scan_en`` is left free, with its setup paths false, in place of the
+functional mode's case analysis, and a fanout limit of 24 is added. Each
+port budget is written against the clock pin of one register at the mean
+clock arrival (``-reference_pin``), so the file serves a timing run of the
+block's netlist and SPEF, not a run of the top. The Liberty views are
+written with ``scan_en`` free in the same way, so that pin carries hold arcs
+only, and the top must hold it at 0 by case analysis in the functional
+mode.
+
+3. Outline and pins
+===================
+
+3.1 Outline
+-----------
+
+The die is 210.60 x 140.40 um with its lower-left corner at (0, 0). The core
+is 206.28 x 136.08 um, inset by 2.16 um on each side. All figures in this
+section were measured on the placed database of the current flow. Pins and
+outline are set at the floorplan stage and do not move afterwards, and the
+ECO's sign-off configuration holds the ports, pins, pin order and outline
+to those of the base.
+
+3.2 Signal pins
+---------------
+
+The block has 509 signal pins on the die boundary. Each is 0.024 um wide
+along its edge and 0.5 um deep. The pins of one group are spread evenly over
+their span of the edge, each on the nearest routing track of its layer
+(0.048 um), so the pitch alternates between two values one track apart.
+Positions are pin centres, counted from the south end of the west and east
+edges and from the west end of the north and south edges. The LEF abstract
+gives the position of each pin.
+
+The west edge holds the request port, in order from the south:
+``req_valid``, ``req_ready``, ``req_opcode``, ``req_length``,
+``req_timestamp`` and ``req_key``, each bus with bit 0 first. The table below
+gives its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 28 22
 
    * - Interface
-     - Side
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``req_*``
+     - 154
+     - M4
+     - 7.452 to 132.972
+     - 0.816 or 0.864
+
+The east edge holds the response port, in order from the south:
+``rsp_valid``, ``rsp_ready``, ``rsp_hit``, ``rsp_learned``, ``rsp_handle``,
+``rsp_packets``, ``rsp_timestamp`` and ``rsp_length``. The table below gives
+its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 28 22
+
+   * - Interface
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``rsp_*``
+     - 66
+     - M4
+     - 14.892 to 125.532
+     - 1.680 or 1.728
+
+The north edge holds three groups. From the west they are the AXI4-Lite port
+(write address, write data, write response, read address and read data
+channels), the clocks and resets, and the learn stream (``lrn_valid``,
+``lrn_ready``, ``lrn_status``, ``lrn_handle``, ``lrn_sequence`` and
+``lrn_key``). The table below gives their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 28 22
+
+   * - Interface
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``s_axi_*``
+     - 106
+     - M5
+     - 6.732 to 96.444
+     - 0.816 or 0.864
+   * - ``axi_rst_n``, ``axi_clk``, ``clk``, ``rst_n``
+     - 4
+     - M5
+     - 100.572 to 110.028
+     - 3.120 or 3.168
+   * - ``lrn_*``
+     - 146
+     - M5
+     - 114.012 to 203.964
+     - 0.576 or 0.624
+
+The clock and reset pins lie near the middle of the north edge, above the
+root of the ``clk`` tree. From the west, ``axi_rst_n`` is at 100.572 um,
+``axi_clk`` at 103.740 um, ``clk`` at 106.860 um and ``rst_n`` at
+110.028 um.
+
+The south edge holds the scan ports. From the west, ``scan_in[15]`` and
+``scan_out[15]`` of the ``axi_clk`` chain come first, then ``scan_en``, then
+``scan_in`` and ``scan_out`` of chains 0 to 14 in pairs. The table below
+gives their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 28 22
+
+   * - Interface
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``scan_*``
+     - 33
+     - M5
+     - 13.404 to 197.196
+     - 5.712 or 5.760
+
+3.3 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the block's only supply pins. They are the M8 and M9
+stripes of its power mesh, 1.6 um wide at a pitch of 10.8 um for each net,
+and each ``VDD`` stripe lies 2.0 um north or east of a ``VSS`` stripe. The M8
+stripes run across the core width (x from 2.16 to 208.44 um) and the M9
+stripes across its height (y from 2.151 to 138.249 um). The table below
+gives the stripes, measured on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 14 42
+
+   * - Net
+     - Layer
+     - Direction
+     - Stripes
+     - Centres (um)
+   * - ``VDD``
+     - M8
+     - horizontal
+     - 12
+     - y from 9.56 to 128.36
+   * - ``VSS``
+     - M8
+     - horizontal
+     - 13
+     - y from 7.56 to 137.16
+   * - ``VDD``
+     - M9
+     - vertical
+     - 19
+     - x from 9.56 to 203.96
+   * - ``VSS``
+     - M9
+     - vertical
+     - 19
+     - x from 7.56 to 201.96
+
+4. Port budgets
+===============
+
+The budgets are input and output delays for the logic outside the block,
+counted from the mean clock arrival at the block's registers (section 5.2).
+The block uses the rest of the period. Minimum input and output delays are
+0 ps, so an input must not change before that mean arrival, and an output
+holds its value only until the mean arrival of the edge that changes it.
+The table below gives the budgets of each interface. The full port list is
+in the Sooke-FT Interface Specification, section 2, and the budgets are
+derived in the Sooke-FT Specification, section 12.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 28 28
+
+   * - Interface
+     - Edge
      - Clock
      - Budget (ps)
      - Neighbour
    * - ``req_*``
      - west
      - ``clk``
-     - 425 in, 480 out
+     - 425 in, 480 out (``req_ready``)
      - Parser
    * - ``rsp_*``
      - east
      - ``clk``
-     - 425 in, 480 out
+     - 425 in (``rsp_ready``), 480 out
      - Action stage
    * - ``lrn_*``
      - north
      - ``clk``
-     - 585 in, 585 out
-     - Control-plane queue, 10 fF load
+     - 585 in and out
+     - Control-plane queue
    * - ``s_axi_*``
      - north
      - ``axi_clk``
-     - 1,064 in, 1,064 out
+     - 1,064 in and out
      - Control-plane AXI4-Lite interconnect
-   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+   * - ``rst_n``
+     - north
+     - ``clk``
+     - 425 in
+     - Pipe reset control
+   * - ``axi_rst_n``
+     - north
+     - ``axi_clk``
+     - 425 in
+     - Pipe reset control
+   * - ``clk``, ``axi_clk``
      - north
      - own
-     - 425 in for the resets
-     - Pipe clock generator and reset control
+     - none
+     - Pipe clock generator
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - both
-     - 2,000 in and out, shift mode only
+     - ``clk``, and ``axi_clk`` for chain 15
+     - 425 in, 480 out in the functional mode, 2,000 in and out in the
+       shift mode
      - Chip test controller
 
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driver on every input and 5 fF on
-every output except the learn stream. Every valid and ready output leaves
-the block from a flop, and every valid and ready input enters one, so no
-combinational path crosses the block from pin to pin.
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driver on every input and a load
+of 5 fF on each output, or 10 fF on the ``lrn_*`` outputs, whose receiver is
+farther away. The maximum transition on signal nets is the specification's
+limit of each revision (section 8). Every valid and ready output leaves the
+block from a flop. No combinational path crosses the block from pin to pin,
+so the Liberty views carry no arc from an input to an output.
 
-3. Clocks
+5. Clocks
 =========
+
+5.1 Clock relation
+------------------
 
 ``axi_clk`` must be ``clk`` divided by two in the pipe's clock generator,
 with rising edges aligned. The block has no synchronizer. Its constraints
-define ``axi_clk`` as a clock generated from ``clk`` on its own port, so
-every path between the two is timed as one ``clk`` cycle. The two pins must
-arrive at the block with their rising edges aligned, because any skew
-between them at the pins counts in full against those paths. Inside, the
-block pads the ``axi_clk`` tree to meet the ``clk`` tree within 30 ps.
+define ``axi_clk`` as a clock generated from ``clk`` by two on its own port,
+so each path between the two domains is timed as one ``clk`` cycle. The two
+pins must therefore see their rising edges aligned, because any skew between
+them at the pins counts in full against those paths. Inside, the ``axi_clk``
+tree is padded at its root to meet the ``clk`` tree within 30 ps at the
+registers of the crossing (Sooke-FT Specification, section 5).
 
 In the shift mode both clocks run at 200 MHz in phase and ``scan_en`` is 1.
 In the functional mode ``scan_en`` must be held at 0.
 
-4. Resets
-=========
+5.2 Clock arrival in the timing views
+-------------------------------------
 
-``rst_n`` is synchronous to ``clk`` and ``axi_rst_n`` to ``axi_clk``, and both
-are active low. Either may be asserted alone. The minimum lengths, what each
-reset clears, and the port behaviour during and after each are in section 8
-of the Sooke-FT Interface Specification. No transfer takes place on a port
-at an edge at which its reset is low, so the parser, the action stage and
-the control-plane queue must treat such edges in the same way, which is
-simplest when they share ``rst_n``. After a core reset the block clears its
-table before it takes requests.
+The Liberty views are written with ideal clock ports and with the block's
+clock trees propagated over the extracted parasitics. Each setup, hold and
+clock-to-output arc in them is counted from the ``clk`` or ``axi_clk`` pin,
+so it already contains the block's insertion delay from that pin to its
+registers, and the top must not add that insertion again. Each clock pin
+also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the
+shortest and longest insertion inside the block, for balancing the top's
+clock tree against the block.
 
-5. Hand-off views
-=================
+The top must add what lies outside the views. That is its own clock latency
+from the clock generator to the block's ``clk`` and ``axi_clk`` pins, and the
+delay that a real transition at those pins adds in the first stage of the
+block's trees, since the views assume 0 ps there. The port budgets of
+section 4 count from the mean arrival at the block's registers, which is the
+top's arrival at the clock pin plus the block's insertion.
 
-``make handoff`` builds the views below into ``build/handoff/`` from the
-finished database. Each timing view is written in an OpenROAD session that
-loads only its own corner, with ideal clock ports, so that neither the fast
-view takes the slow corner's delays nor every arc carries the clock port's
-driver. The views of the ECO revision do not exist yet. The table below
-lists the views.
+The table below gives the block's clock insertion from each clock pin to its
+registers in the base revision, as the mean and the range over the
+registers, without derates (run r11, measured by the project's clock tree
+report on the final database and its extracted parasitics).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 35 35
 
-   * - View
-     - Content
-   * - GDS
-     - Full layout. The macros are empty cells of their names, because the
-       kit's memory views have no layout
-   * - LEF abstract
-     - Outline, signal pins on M4 (west and east) and M5 (north and south),
-       supply pins on M8 and M9, and obstructions over the layers that the
-       block uses (``write_abstract_lef -bloat_occupied_layers``)
-   * - Liberty
-     - Timing model of the routed block with its extracted parasitics, at
-       the SS and FF corners
-   * - Netlist
-     - Final Verilog netlist, with scan
-   * - SPEF
-     - Extracted parasitics of the final routed block
-   * - SDC
-     - The ``func`` constraints as the finishing session read them, with the
-       port budgets resolved to numbers
+   * - Clock
+     - Insertion at registers, SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - 338.2 (318.7 to 371.1)
+     - 203.3 (190.1 to 229.9)
+   * - ``axi_clk``
+     - 338.7 (324.4 to 342.8)
+     - 197.9 (187.7 to 201.3)
 
-6. Power
+6. Resets
+=========
+
+``rst_n`` is synchronous to ``clk`` and ``axi_rst_n`` to ``axi_clk``, and
+both are active low. Either may be asserted alone. What each reset clears,
+the port behaviour during and after each, and the minimum lengths are given
+in the Sooke-FT Interface Specification, sections 8.1 to 8.3. No transfer
+takes place on a port at an edge at which its reset is low. The parser, the
+action stage and the control-plane queue must treat such edges in the same
+way, which is simplest when they share ``rst_n``. After a core reset the
+block clears its table before it takes requests.
+
+7. Power
 ========
 
-``VDD`` and ``VSS`` are the block's only supply pins. They are the M8 and M9
-mesh of the block, and the chip grid connects to them on the same layers
-over the whole block area. The top level routes no signal over the block, whose
-signals use M1 to M7 and whose mesh takes M8 and M9.
+7.1 Grid connection
+-------------------
 
-The block holds its static IR drop within 2% of the supply per rail,
-measured from its own M9 pins down to every cell and macro. The drop of the
-chip grid down to those pins adds to it, so the top level must keep its own
-share within what is left of the chip's limit. The block's figure assumes
-1.5 mW per key bank and 0.9 mW per counter bank (13.2 mW for the 12
-macros) and the standard-cell power of the sustained workload run.
+The chip grid connects to the block's ``VDD`` and ``VSS`` stripes of
+section 3.3 on M8 and M9 over the whole block area. The block's IR drop was
+computed with ideal supplies at all 19 M9 stripes of each net, so the top
+must feed all of them. A stripe left unfed makes the block's drop larger
+than the figure in section 7.2. The block's signals use the layers up
+to M7 and its mesh takes M8 and M9, so the top routes no signal over the
+block. The abstract obstructs M1 to M9 over the whole block.
 
-7. Estimates
+7.2 IR drop
+-----------
+
+The chip's limit is a static drop of 2% of the supply per rail, from the
+chip's supply down to the cells. The drop of the chip grid down to the
+block's M9 pins and the block's drop from those pins down to its cells and
+macros add, so the limit is shared between the two levels. The block is
+signed off against the whole limit (Sooke-FT Specification, section 14), so
+the top must budget its grid from the block's measured drop, not from the
+limit. The table below gives the block's drop in the base revision, its
+share of the chip's limit and what is left for the chip grid. The figures
+rest on the power of section 7.3 and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Rail
+     - Drop from the M9 pins (% of supply)
+     - Share of the chip's limit (%)
+     - Left for the chip grid (% of supply)
+   * - ``VDD``
+     - 1.02
+     - 51
+     - 0.98
+   * - ``VSS``
+     - 0.98
+     - 49
+     - 1.02
+
+7.3 Power
+---------
+
+The block's power is an estimate. Sign-off reads the macros' views without
+their power tables, so each macro draws the specification's assumed figure.
+The standard cells draw the power of the testbench's sustained workload run,
+computed on the final netlist with extracted parasitics. The table below
+gives the power of the base revision from its sign-off run (r11). Sign-off
+counted 13.4 mW for the macros, against the specification's 13.2 mW; the
+difference was not traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - Key banks, 4 at 1.5 mW
+     - 6.0
+   * - Counter banks, 8 at 0.9 mW
+     - 7.2
+   * - Macros together
+     - 13.2
+   * - Standard cells, sustained workload
+     - 29.5
+   * - Block
+     - 42.9
+
+8. Revisions
 ============
 
-These figures are estimates and are marked so wherever they appear:
+The two revisions differ only in the limits that they sign off against and
+in the cells that the ECO adds or resizes, of which there may be at most
+1,500. The ECO's sign-off configuration holds the ports, pins, pin order,
+outline, logic, clock tree and placement of the base. Fill is taken out
+and put back around the new cells, which the frozen check does not count as
+a change. Every net, clock nets among them, is routed again, so wires
+differ throughout the block. The GDS, netlist, SPEF and Liberty views therefore differ between
+the revisions, while the outline, pins and supply pins do not. The table
+below compares the two.
 
-* every timing figure on a path through a macro, because the macros have
-  only typical Liberty views, to which a 10% derate is applied;
-* the macro powers of 1.5 and 0.9 mW, which are assumptions of the plan;
-* the sign-off power and IR drop, which add those macro powers to the power
-  tables of the macros' typical-only views (2.7 mW a key bank and 5.2 mW a
-  counter bank in the workload, run r04);
-* the cell counts before the first synthesis.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Stepping
+     - current
+     - next
+   * - Hold uncertainty, every clock in both modes
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on signal nets
+     - 120 ps
+     - 90 ps
+   * - Cells added by the ECO
+     - none
+     - 517 (run r12)
+   * - Cells resized by the ECO
+     - none
+     - 25 (run r12)
+   * - Sign-off verdict
+     - SIGNOFF PASS (run r11)
+     - not signed off: setup -24.8 ps at SS, 29 pins over 90 ps (run r12)
+
+9. Not checked
+==============
+
+The items below were not checked, or rest on estimates. The top owner must
+allow for each of them.
+
+* The kit has no LVS deck. LVS holds each cell's layout to its library's
+  and traces the GDS's metal and vias to the cell pins, supplies included,
+  but it extracts no device.
+* The macros are black boxes. The GDS holds them as empty cells, and DRC
+  and LVS see only their LEF pins and obstructions. Their Liberty views are
+  typical only, with a 10% derate in place of slow and fast views, so each
+  timing figure on a path through a macro is an estimate. So are the power
+  and the IR drop, which take the macros at the specification's assumed
+  figures.
+* The kit has no sign-off DRC deck. DRC runs the flow's KLayout deck on a
+  sample of the die's windows (66 of 330 in run r11), and markers of rules
+  that stock blocks also break are not judged (39,923 markers in 16 such
+  rules in run r11).
+* The kit has no antenna rules, so no antenna check was made inside the
+  block or at its pins, and the abstract gives the top no antenna data.
+* No flat timing with the top was run. The block is one flat level and the
+  top is not part of this repository. The top is timed through the Liberty
+  views, which leave out the paths inside the block, and no comparison of
+  the views with a timing run of the block's netlist and SPEF is recorded.
+* No run record reports the views read back by another tool, such as the
+  top's timer or a LEF reader.
+* The ECO revision's views were written by the same script as the base's
+  and were not checked apart from it.
+* Liberty views exist for the SS and FF corners of the functional mode
+  only. No view covers the typical corner or the shift mode, so scan shift
+  at the top rests on the block's sign-off of the shift mode with its
+  2,000 ps budgets.
+* The views assume a ``BUFx4_ASAP7_75t_R`` driver on every data input and
+  0 ps of transition at the clock pins. A weaker driver or a slower clock
+  transition at the top is not modelled.
+* One set of RC rules serves the slow and the fast corner, in the SPEF and
+  in the views.
+* The IR drop is static, with ideal supplies at the M9 pins. Dynamic drop
+  and current density were not judged. The power leaves out glitches,
+  because its activity comes from a simulation without cell delays.
+* Power, IR drop and clock insertion are given for the base revision only.
+  The ECO revision keeps the clock tree and placement of the base, but its
+  figures are not in these notes.

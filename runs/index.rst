@@ -94,6 +94,56 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - not run
      - not measured
      - not measured
+   * - r08
+     - eed72bb
+     - ECO plan on the r06 database
+     - not timed
+     - not timed
+     - -0.4 (FF, 10 ps uncertainty)
+     - not routed
+     - not run
+     - not measured
+     - not measured
+   * - r09
+     - b69c097 to c9b90a4
+     - post-route trials on the r06 database, stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 1,918,417 to about 2,000 (first pass)
+     - not measured
+     - not measured
+   * - r10
+     - b69c097
+     - global route, stopped in repair
+     - -109.1 (global route)
+     - not measured
+     - -42.1 (FF, global route)
+     - not measured
+     - not run
+     - not measured
+     - not measured
+   * - r11
+     - 381d4ac (sign-off at 4b5a3ee)
+     - base revision, GDS and sign-off run, SIGNOFF PASS
+     - +9.5
+     - 0.0
+     - +18.5 (SS), +5.6 (FF)
+     - 0 / 0
+     - 0
+     - 7,382
+     - 50,691
+   * - r12
+     - 4b5a3ee
+     - ECO revision, GDS and sign-off run, not signed off
+     - -24.8
+     - -194.7
+     - +13.3 (SS), +2.3 (FF), 10 ps uncertainty
+     - 0 / 0
+     - 0
+     - 7,423
+     - 51,208
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -6,15 +6,15 @@ sooke_ft,bench_latency_cycles,6
 sooke_ft,bench_load_end_ns,7187
 sooke_ft,bench_load_start_ns,339
 sooke_ft,bench_slot_use_ppm,1.00016e+06
-sooke_ft,cell_area_um2,7409.22
+sooke_ft,cell_area_um2,7381.8
 sooke_ft,core_area_um2,28070.6
 sooke_ft,die_area_um2,29568.2
 sooke_ft,excepted_endpoints,0
 sooke_ft,exceptions,2
-sooke_ft,hold_slack_ns,0.004572
+sooke_ft,hold_slack_ns,0.005643
 sooke_ft,period_ns,1.0638
-sooke_ft,power_mw,43.1238
-sooke_ft,setup_slack_ns,-0.001721
-sooke_ft,synth_cells,39592
-sooke_ft,timed_endpoints,36492
-sooke_ft,wire_length_um,446784
+sooke_ft,power_mw,42.9255
+sooke_ft,setup_slack_ns,0.009482
+sooke_ft,synth_cells,39608
+sooke_ft,timed_endpoints,36496
+sooke_ft,wire_length_um,446367

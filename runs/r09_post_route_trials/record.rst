@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r09 Post-route Repair on a Routed Database
-=========================================
+==========================================
 
 The two misses of r06 had to be repaired on extracted parasitics, after
 detailed routing, with only the repaired nets routed again. The stage

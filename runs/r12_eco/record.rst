@@ -1,6 +1,6 @@
-=====================================
+======================================
 r12 ECO Revision for the Next Stepping
-=====================================
+======================================
 
 1. Run
 ======
@@ -50,7 +50,33 @@ before the repair and after routing again (``repair_summary.txt``,
 2. Sign-off
 ===========
 
-SIGNOFF_ECO
+The first sign-off run (``signoff.txt``) failed on four checks:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 8 items passed
+         fail listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 29 pins over; worst place14179/A 0.1509 ns (at most 0.09), _50271_/B1 0.1457 ns (at most 0.09)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.024783 ns (at least 0), way[3].bank.entry_word[63]_reg/QN to match.p4_counters[27]_reg/D; 18 of 17983 endpoints miss, by 0.1947 ns in all
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for sooke_ft_eco: run once with --record, and commit it
+   SIGNOFF FAIL sooke_ft_eco (not signed off): 26 passed; failed: frozen, slack, electrical, record
+
+The fill exception was not needed, since the frozen check counts no change
+of fill, and it was removed. Every other part of the frozen check passed:
+ports, pins, pin order, outline, logic and clock tree, and no start cell
+moved or was removed. Hold passed at every corner with 10 ps of
+uncertainty, +2.3 ps at FF. The goal of at most 1,500 cells passed with 542
+(``eco_cells``). The second run, with ``--record``, is in ``signoff2.txt``;
+setup and transition stand in ``signoff/pending``.
+
+The own checks passed on the ECO database (``own_checks.txt``): floorplan
+and scan targets, scan shift of all 16 chains, SLVT 5.00% of cells, hold
+buffers 1.41% of the cell area, and idle power at 5.2% of full load. The
+clock trees match the base to within 2 ps of insertion
+(``clock_tree.txt``).
 
 3. Diagnosis
 ============

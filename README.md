@@ -11,44 +11,60 @@ AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
 (four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
 banks).
 
-![Routed layout, run r06](runs/r06_signoff/layout.png)
+![Routed layout of the base revision, run r11](runs/r11_closure/layout.png)
 
-The design is **not signed off**. It is routed to GDS at 940 MHz and the
-full sign-off run (r06, commit 62be0a3) passes every check but two, which
-stand in `signoff/pending`: setup misses by 1.7 ps at SS on five endpoints,
-and 18 data pins exceed the 120 ps transition limit. The ECO revision for
-the next stepping has not been started.
+The base revision is **signed off**: `signoff run signoff/sooke_ft.toml`
+gave `SIGNOFF PASS sooke_ft` on run r11 (commit 4b5a3ee, database built
+from RTL commit 08d7dae with the flow of commit 381d4ac), and every own
+check passed on its final database. The ECO revision of the next stepping (hold uncertainty 10 ps,
+transition 90 ps) is built by `make eco` but is **not signed off**: on run
+r12 setup misses by 24.8 ps at SS on 18 endpoints and 29 pins exceed 90 ps.
+Both misses stand in `signoff/pending` under `sooke_ft_eco`.
 
 ## Targets and results
 
-The figures come from the sign-off run r06 (RTL of commit 403716f, flow of
-commit 62be0a3) unless another run is named. Each names its run.
+The base figures come from the sign-off run of r11 and the own checks on
+its final database. Paths through the macros and the power and IR drop rest
+on the macros' typical-only views and the specification's macro power, so
+those figures are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup WNS -1.7 ps at SS (5 endpoints, TNS -4.0 ps), +129.2 ps at TT, +188.6 ps at FF | r06 |
-| Hold | 5 ps uncertainty, SS and FF | +15.6 ps at SS, +4.6 ps at FF | r06 |
-| Scan shift mode | 200 MHz | setup +2,374.5 ps at SS, hold as in the functional mode | r06 |
-| Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000) | r06, bench `test=workload` |
-| Latency | at most 8 cycles | 6 cycles | r06, bench `test=workload` |
-| Placed instances | about 50,000 | 50,905 standard cells without taps and fill | r06 |
-| Outline | 54% utilization, 1.5:1 | die 210.60 x 140.40 um, core 206.28 x 136.08 um, 54.9% | r06 |
-| Cell area | | 7,409 um2 of standard cells, 7,865 um2 of macros | r06 |
-| Global-route overflow | none | total 0, maximum 0 | r06 |
-| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules | r06 |
-| Maximum transition | 120 ps on signal nets | 18 pins over, at most 159 ps | r06 |
-| SLVT share | at most 32% of cells | 4.83% | r06, `scripts/cell_mix.tcl` |
-| Hold buffers | under 8% of cell area | 1.44% (1,460 buffers) | r06, `scripts/cell_mix.tcl` |
-| Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,406 flops shift | r06, `scripts/scan_shift.sh` |
-| Idle power | at most 15% of full load | 5.3% (1.58 mW idle against 29.67 mW of standard-cell power) | r06, `scripts/idle_power.sh` |
-| Static IR drop | within 2% per rail | 0.97% | r06 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | r06 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | r06 |
-| Hold 10 ps, transition 90 ps (ECO) | next stepping | not started | |
+| Target | Specification | Base revision, r11 |
+|---|---|---|
+| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +9.5 ps at SS, +135.1 ps at TT, +199.0 ps at FF |
+| Hold | 5 ps uncertainty, SS and FF | +18.5 ps at SS, +12.5 ps at TT, +5.6 ps at FF |
+| Scan shift mode | 200 MHz | setup +2,393.6 ps at SS, hold as in the functional mode |
+| Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000), bench `test=workload` |
+| Latency | at most 8 cycles | 6 cycles, bench `test=workload` |
+| Placed instances | about 50,000 | 50,691 standard cells without taps and fill |
+| Outline | 54% utilization, 1.5:1 | die 210.60 x 140.40 um (29,568 um2), core 206.28 x 136.08 um, 54.8% |
+| Cell area | | 7,382 um2 of standard cells, 7,865 um2 of macros |
+| Global-route overflow | none | total 0, maximum 0 |
+| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules |
+| Maximum transition | 120 ps on signal nets | no pin over; SRAM clock pins at most 87.3 ps at SS |
+| SLVT share | at most 32% of cells | 4.81%, `scripts/cell_mix.tcl` |
+| Hold buffers | under 8% of cell area | 1.42% (1,429 buffers), `scripts/cell_mix.tcl` |
+| Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` |
+| Idle power | at most 15% of full load | 5.2% (1.53 mW idle against 29.46 mW), `scripts/idle_power.sh` |
+| Static IR drop | within 2% per rail | 1.02% on VDD, 0.98% on VSS |
+| Power | | 42.9 mW in the workload, 13.4 mW of it in the macros |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 |
+| Clock trees | | insertion at SS 338 ps mean on `clk`, skew 52 ps, 12 buffer levels, `scripts/clock_tree.tcl` |
 
-Paths through the macros and the macro power rest on the macros'
-typical-only views and the specification's assumed macro power, so those
-figures are estimates.
+The ECO revision (run r12) was made from the r11 database by `make eco`
+and judged by `signoff run signoff/sooke_ft_eco.toml`. The table below gives
+its figures where they differ from the base or have a limit of their own.
+
+| Target | Next stepping | ECO revision, r12 |
+|---|---|---|
+| Core clock | 940 MHz at SS, as the base | setup -24.8 ps at SS (18 endpoints, TNS -194.7 ps), +192.8 ps at FF: **missed** |
+| Hold | 10 ps uncertainty, SS and FF | +13.3 ps at SS, +2.3 ps at FF |
+| Maximum transition | 90 ps on signal nets | 29 pins over at SS, at most 151 ps; 6 at TT, 1 at FF: **missed** |
+| ECO size | at most 1,500 cells added or resized | 517 added, 25 resized (542) |
+| Frozen base | ports, pins, outline, logic, clock tree, placement | no start cell moved or removed |
+| SLVT share, hold buffers | as the base | 5.00% of cells, 1.41% of cell area |
+| Idle power, scan, floorplan | as the base | own checks pass |
+| DRC | no marker | 0 router markers |
 
 ## Status
 
@@ -57,42 +73,63 @@ Closed:
   `doc/`. The design is one flat level, so no flat timing across a
   hierarchy exists to run.
 - Murphi models of the ordering rules (`make model`, about six minutes).
-- RTL, frozen at commit 403716f. Later RTL changes need a reason from a
-  report, a review or a failing test. The bench passes all 12 runs on RTL
-  and on both netlists from three random starts and from all ones.
-- The flow from RTL to GDS, the hand-off views (`make handoff`) and
-  `make signoff`.
-- Own checks on the final database of r06, all passing: floorplan and scan
-  targets, four-state reset, scan shift of every chain, cell mix and idle
-  power.
+- RTL, frozen at commit 403716f and changed once since, at commit 08d7dae,
+  to register the P5 loop's base selects at P4 after the setup miss of r06.
+  The bench passes all 12 runs on RTL and on both netlists from random
+  starts.
+- The base revision: flow from RTL to GDS, `SIGNOFF PASS` (r11), own checks,
+  hand-off views (`make handoff`). `signoff/pending` is empty for it.
+- The request capacity under response back-pressure is stated exactly
+  (17 requests) and checked by the bench.
+
+- The next stepping's constraints (patches in `eco/`), its sign-off
+  configuration with its own limits, a frozen base and a 1,500-cell goal,
+  and the ECO stage (`make eco`), which locks every base cell in place and
+  routes again after the repair. Its hold at 10 ps of uncertainty passes at
+  SS and FF.
 
 Open:
-- The two sign-off misses of r06 in `signoff/pending`. A wire limit of
-  50 um and 10 ps of setup margin in the route-stage repair made setup
-  about 10 ps worse at global route and were taken back (r07). The two long
-  nets need a repair driven by their extracted transition.
-- The ECO revision (hold uncertainty 10 ps, transition 90 ps) and its own
-  sign-off configuration.
-- Two mutants survive whose only effect is a clock gate left open while
-  idle (`request.busy`, `learn_enable`). The bench may not reach inside the
-  design, so it cannot see them; the idle-power check measures open gates.
-  Two older survivors remain: a counter-bank read enable stuck on, with no
-  visible effect, and one scoreboard entry never freed, which the
-  interface allows.
-- `lrn_ready` still drives the learn output register's load select through
-  two gates, and `s_axi_bready` and `s_axi_rready` through one.
+- The ECO revision misses setup at SS by 24.8 ps and leaves 29 pins over
+  90 ps (r12). The repair times every net that it creates without wire, so
+  its buffers are too weak, and routing every net again slowed the clock
+  branches above the worst path. A second round with 30 ps of setup margin
+  needed 2,032 more cells and was stopped, and wire estimates for the new
+  nets stopped OpenROAD with EST-0104 (runs/r12_eco). The ECO revision is
+  therefore not signed off. Its hand-off views were written from the
+  finished ECO database with `make -o build/eco/sooke_ft.odb`, because that
+  run removed the first round's database.
+- `make signoff` has not been run from a clean checkout at the release
+  commit. The base database of r11 was built in the machine's build folder
+  by `make finish` runs whose stamps rebuilt every stage from synthesis at
+  the contents that are committed, and its sign-off and own checks were run
+  one by one (runs/r11_closure). The last clean run is r05.
+- `make post-route` on the base routed database did not finish with the
+  other nets' wires kept: the router stopped twice on scan-enable pins
+  without an access point and then kept 335 markers (r11). The stage now
+  routes every net again, which the ECO revision uses.
+- Three mutants survive. Two only keep a clock gate open while idle
+  (`request.busy`, `learn_enable`); the bench may not reach inside the
+  design, so only the idle-power check sees them. The third keeps a
+  counter-bank read enable on, with no visible effect.
+- After power-up, `lrn_valid` and `rsp_valid` can show a stale 1 at the
+  first edge of a core reset, because their registers sit behind clock
+  gates that take the reset from its second edge. No transfer takes place
+  during the reset. Gate-level simulation found it from a random start
+  (r11); the interface table now says so.
+- `lrn_ready` drives the learn output register's load select through two
+  gates and is now the worst setup path (+4.6 ps at SS in the flow's own
+  extraction), and `s_axi_bready` and `s_axi_rready` go through one.
 - The hash as specified has rank 31 of 32.
 
 ## make signoff
 
-`make signoff` rebuilds the flow, writes the hand-off views, runs
-`signoff run signoff/sooke_ft.toml` and then the own checks, and fails if any
-part failed. From a fresh clone of commit 571c225 (r05) it took 81 minutes on
-8 threads: 57 for the flow to GDS, 3 for the views, 14 for the sign-off
-command and 8 for the own checks. That run gave `SIGNOFF FAIL` with 26
-checks passed and ir, electrical and record failed, and all own checks
-passed; r06 followed with the fixes. The own checks' scan netlist change of
-commit 07cdadb was brought into that clone before the checks ran.
+`make signoff` rebuilds the flow, builds the ECO revision, writes the
+hand-off views of both revisions, runs `signoff run` on
+`signoff/sooke_ft.toml` and `signoff/sooke_ft_eco.toml`, and then the own
+checks on both final databases, and fails if any part failed. On this
+machine the base flow takes about 75 minutes on 8 threads, the ECO
+revision about 50, each sign-off run 17 to 20 minutes and the own checks of
+one revision about 8.
 
 ## Tools
 
@@ -111,14 +148,17 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sooke_ft.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check and its bad
 case, `signoff run --early` on the placed database, and the four-state reset
-check and its bad case. It took 13 to 14 minutes from a clean clone on this
-machine.
+check and its bad case. From a clean clone of commit 2548b92 with an empty
+`HOME` it passed in 17 minutes while a routing run shared the machine.
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the flow stages, each from the database of the one before, rerun when their inputs' content changes |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything above, the sign-off command and the own checks |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
+| `make post-route` | repair of the routed base database on its extracted parasitics (not part of the base, see r11) |
+| `make eco` | the ECO revision from the base's final database, in `build/eco/` |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both revisions in `build/handoff/base/` and `build/handoff/eco/` |
+| `make signoff` | everything above, the sign-off command on both configurations and the own checks on both databases |
+| `make report-clock-tree`, `report-eco-plan` | clock insertion, skew and crossing gap per corner; hold and transition counts under the next stepping's limits |
 | `make congestion-map` | the global-route congestion picture of the clock-tree database |
 | `make model` | the two Murphi models |
 | `make check-floorplan`, `check-reset`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input |
@@ -133,7 +173,8 @@ Build outputs go to `build/`, which is never committed.
 | `sim/` | simulation models of the two macros |
 | `tb/`, `model/` | testbench and reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by mode |
-| `flow/` | Yosys and OpenROAD scripts by stage |
+| `flow/` | Yosys and OpenROAD scripts by stage; `flow/settings/` holds their settings by stage |
+| `eco/` | the next stepping's constraint patches, repair margins and make rules |
 | `scripts/`, `tests/` | own checks, their benches and bad cases |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, design review, integration notes |
