@@ -16,10 +16,12 @@ banks).
 The base revision is **signed off**: `signoff run signoff/sooke_ft.toml`
 gave `SIGNOFF PASS sooke_ft` on run r11 (commit 4b5a3ee, database built
 from RTL commit 08d7dae with the flow of commit 381d4ac), and every own
-check passed on its final database. The ECO revision of the next stepping (hold uncertainty 10 ps,
-transition 90 ps) is built by `make eco` but is **not signed off**: on run
-r12 setup misses by 24.8 ps at SS on 18 endpoints and 29 pins exceed 90 ps.
-Both misses stand in `signoff/pending` under `sooke_ft_eco`.
+check passed on its final database. The ECO revision of the next stepping
+(hold uncertainty 10 ps, transition 90 ps) is built by `make eco` but is
+**not signed off**: on run r12 setup misses by 24.8 ps at SS on 18
+endpoints and 29 pins exceed 90 ps. Both misses stand in `signoff/pending`
+under `sooke_ft_eco`, so the design as a whole, with both revisions, is
+not signed off.
 
 ## Targets and results
 
@@ -81,7 +83,6 @@ Closed:
   hand-off views (`make handoff`). `signoff/pending` is empty for it.
 - The request capacity under response back-pressure is stated exactly
   (17 requests) and checked by the bench.
-
 - The next stepping's constraints (patches in `eco/`), its sign-off
   configuration with its own limits, a frozen base and a 1,500-cell goal,
   and the ECO stage (`make eco`), which locks every base cell in place and
@@ -103,6 +104,8 @@ Open:
   by `make finish` runs whose stamps rebuilt every stage from synthesis at
   the contents that are committed, and its sign-off and own checks were run
   one by one (runs/r11_closure). The last clean run is r05.
+- Release 1.0 is not made. `signoff run --release` was not run, since the
+  ECO revision has open items.
 - `make post-route` on the base routed database did not finish with the
   other nets' wires kept: the router stopped twice on scan-enable pins
   without an access point and then kept 335 markers (r11). The stage now
