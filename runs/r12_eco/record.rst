@@ -69,8 +69,9 @@ of fill, and it was removed. Every other part of the frozen check passed:
 ports, pins, pin order, outline, logic and clock tree, and no start cell
 moved or was removed. Hold passed at every corner with 10 ps of
 uncertainty, +2.3 ps at FF. The goal of at most 1,500 cells passed with 542
-(``eco_cells``). The second run, with ``--record``, is in ``signoff2.txt``;
-setup and transition stand in ``signoff/pending``.
+(``eco_cells``). The second run, with ``--record``, gave ``SIGNOFF OPEN sooke_ft_eco
+(not signed off): 27 passed; open: slack, electrical`` (``signoff2.txt``):
+frozen passed, and setup and transition stand in ``signoff/pending``.
 
 The own checks passed on the ECO database (``own_checks.txt``): floorplan
 and scan targets, scan shift of all 16 chains, SLVT 5.00% of cells, hold

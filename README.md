@@ -151,8 +151,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sooke_ft.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check and its bad
 case, `signoff run --early` on the placed database, and the four-state reset
-check and its bad case. From a clean clone of commit 2548b92 with an empty
-`HOME` it passed in 17 minutes while a routing run shared the machine.
+check and its bad case. From a clean clone of commit e60c054 with an empty
+`HOME` it passed in 11 minutes while a sign-off run shared the machine.
 
 | Target | What it builds or checks |
 |---|---|
