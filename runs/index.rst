@@ -144,6 +144,26 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,423
      - 51,208
+   * - r13
+     - 9d4d0f9
+     - clean ``make signoff``, both revisions: base SIGNOFF PASS, ECO SIGNOFF OPEN (repeats r11 and r12)
+     - +9.5 (base), -24.8 (ECO)
+     - 0.0 (base), -194.7 (ECO)
+     - +5.6 (base, FF), +2.3 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,382 (base), 7,423 (ECO)
+     - 50,691 (base), 51,208 (ECO)
+   * - r14
+     - 9d4d0f9 with ``trial.patch``
+     - ECO repair and router trials of the changed nets alone; no trial finished detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not reached
+     - not measured
+     - 517 added, 25 resized
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

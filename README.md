@@ -11,26 +11,28 @@ AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
 (four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
 banks).
 
-![Routed layout of the base revision, run r11](runs/r11_closure/layout.png)
+![Routed layout of the base revision, run r13](runs/r13_clean_signoff/layout.png)
 
-The base revision is **signed off**: `signoff run signoff/sooke_ft.toml`
-gave `SIGNOFF PASS sooke_ft` on run r11 (commit 4b5a3ee, database built
-from RTL commit 08d7dae with the flow of commit 381d4ac), and every own
-check passed on its final database. The ECO revision of the next stepping
+The base revision is **signed off**: one `make signoff` from a clean
+checkout of commit 9d4d0f9 with an empty build folder (run r13) gave
+`SIGNOFF PASS sooke_ft` (29 checks passed), and every own check passed on
+its final database. That run repeats run r11 exactly (same netlist, same
+timing summaries). The ECO revision of the next stepping
 (hold uncertainty 10 ps, transition 90 ps) is built by `make eco` but is
-**not signed off**: on run r12 setup misses by 24.8 ps at SS on 18
-endpoints and 29 pins exceed 90 ps. Both misses stand in `signoff/pending`
+**not signed off**: in r13, as in r12, `SIGNOFF OPEN sooke_ft_eco` with
+setup missed by 24.8 ps at SS on 18 endpoints and 29 pins over 90 ps. Both misses stand in `signoff/pending`
 under `sooke_ft_eco`, so the design as a whole, with both revisions, is
 not signed off.
 
 ## Targets and results
 
-The base figures come from the sign-off run of r11 and the own checks on
-its final database. Paths through the macros and the power and IR drop rest
+The base figures come from the sign-off run of r13 (commit 9d4d0f9, clean
+`make signoff`), which equal those of r11, and the own checks on its final
+database. Paths through the macros and the power and IR drop rest
 on the macros' typical-only views and the specification's macro power, so
 those figures are estimates.
 
-| Target | Specification | Base revision, r11 |
+| Target | Specification | Base revision, r13 |
 |---|---|---|
 | Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +9.5 ps at SS, +135.1 ps at TT, +199.0 ps at FF |
 | Hold | 5 ps uncertainty, SS and FF | +18.5 ps at SS, +12.5 ps at TT, +5.6 ps at FF |
@@ -53,11 +55,12 @@ those figures are estimates.
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 |
 | Clock trees | | insertion at SS 338 ps mean on `clk`, skew 52 ps, 12 buffer levels, `scripts/clock_tree.tcl` |
 
-The ECO revision (run r12) was made from the r11 database by `make eco`
-and judged by `signoff run signoff/sooke_ft_eco.toml`. The table below gives
+The ECO revision was made from the base's final database by `make eco` and
+judged by `signoff run signoff/sooke_ft_eco.toml`, first in r12 and again,
+with the same figures, in r13. The table below gives
 its figures where they differ from the base or have a limit of their own.
 
-| Target | Next stepping | ECO revision, r12 |
+| Target | Next stepping | ECO revision, r13 (as r12) |
 |---|---|---|
 | Core clock | 940 MHz at SS, as the base | setup -24.8 ps at SS (18 endpoints, TNS -194.7 ps), +192.8 ps at FF: **missed** |
 | Hold | 10 ps uncertainty, SS and FF | +13.3 ps at SS, +2.3 ps at FF |
@@ -79,8 +82,10 @@ Closed:
   to register the P5 loop's base selects at P4 after the setup miss of r06.
   The bench passes all 12 runs on RTL and on both netlists from random
   starts.
-- The base revision: flow from RTL to GDS, `SIGNOFF PASS` (r11), own checks,
-  hand-off views (`make handoff`). `signoff/pending` is empty for it.
+- The base revision: flow from RTL to GDS, `SIGNOFF PASS` from one clean
+  `make signoff` (r13, 153.5 minutes), own checks, hand-off views (`make
+  handoff`). `signoff/pending` is empty for it, and the `record` check
+  found its figures within 2% of `runs/signoff.csv`.
 - The request capacity under response back-pressure is stated exactly
   (17 requests) and checked by the bench.
 - The next stepping's constraints (patches in `eco/`), its sign-off
@@ -91,25 +96,22 @@ Closed:
 
 Open:
 - The ECO revision misses setup at SS by 24.8 ps and leaves 29 pins over
-  90 ps (r12). The repair times every net that it creates without wire, so
-  its buffers are too weak, and routing every net again slowed the clock
-  branches above the worst path. A second round with 30 ps of setup margin
-  needed 2,032 more cells and was stopped, and wire estimates for the new
-  nets stopped OpenROAD with EST-0104 (runs/r12_eco). The ECO revision is
-  therefore not signed off. Its hand-off views were written from the
-  finished ECO database with `make -o build/eco/sooke_ft.odb`, because that
-  run removed the first round's database.
-- `make signoff` has not been run from a clean checkout at the release
-  commit. The base database of r11 was built in the machine's build folder
-  by `make finish` runs whose stamps rebuilt every stage from synthesis at
-  the contents that are committed, and its sign-off and own checks were run
-  one by one (runs/r11_closure). The last clean run is r05.
+  90 ps (r12, repeated by r13). The repair times every net that it creates
+  without wire, so its buffers are too weak, and routing every net again
+  slowed the clock branches above the worst path. A second round with 30
+  ps of setup margin needed 2,032 more cells and was stopped, and wire
+  estimates for the new nets stopped OpenROAD with EST-0104 (runs/r12_eco).
+  Routing only the changed nets, each session starting again from the saved
+  database, stopped three times on scan-enable and scan-in pins without an
+  access point (DRT-1231), 5 to 43 minutes in, and never finished (r14).
+  The ECO revision is therefore not signed off.
 - Release 1.0 is not made. `signoff run --release` was not run, since the
   ECO revision has open items.
-- `make post-route` on the base routed database did not finish with the
-  other nets' wires kept: the router stopped twice on scan-enable pins
-  without an access point and then kept 335 markers (r11). The stage now
-  routes every net again, which the ECO revision uses.
+- `make post-route` routes every net again after the repair, which the
+  ECO revision uses. With the other nets' wires kept the router stops on
+  scan pins without an access point (DRT-1231, r11 and r14); the 335
+  markers of r11 were those of the stopped pass, kept because that trial
+  retried in the same session.
 - Three mutants survive. Two only keep a clock gate open while idle
   (`request.busy`, `learn_enable`); the bench may not reach inside the
   design, so only the idle-power check sees them. The third keeps a
@@ -129,10 +131,11 @@ Open:
 `make signoff` rebuilds the flow, builds the ECO revision, writes the
 hand-off views of both revisions, runs `signoff run` on
 `signoff/sooke_ft.toml` and `signoff/sooke_ft_eco.toml`, and then the own
-checks on both final databases, and fails if any part failed. On this
-machine the base flow takes about 75 minutes on 8 threads, the ECO
-revision about 50, each sign-off run 17 to 20 minutes and the own checks of
-one revision about 8.
+checks on both final databases, and fails if any part failed. From a clean
+checkout with an empty build folder it took 153.5 minutes on 8 threads on
+this machine (r13), while router trials shared the machine: the base flow to GDS about
+65 minutes, the ECO revision about 37, the hand-off views 4, each sign-off
+run 14 to 15, and the own checks of both revisions 21.
 
 ## Tools
 
