@@ -36,7 +36,9 @@ The layout of the base is shown below.
        ``signoff/pending``)
 
 The ``record`` check passed on both runs, so the main figures lie within
-2% of ``runs/signoff.csv``, which was not rewritten. The command's lines
+2% of ``runs/signoff.csv``. That file equals this run's figures
+(``report.json`` of each configuration) to the six significant digits in
+which it is written, so it was not rewritten. The command's lines
 are in ``signoff_base.txt`` and ``signoff_eco.txt`` (notes left out), and
 the own checks' result lines in ``own_checks.txt``, base first in each
 pair.
