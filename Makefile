@@ -209,6 +209,8 @@ $(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/
 # database. Every part runs, and the target fails if any part failed. The
 # reset check reads the RTL, which both revisions share, so it runs once.
 SIGNOFF_CORES ?= 8
+# --release applies the release bars, where nothing may be open
+SIGNOFF_FLAGS ?=
 FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
 ECO_DB        := $(ECO_DIR)/$(DESIGN).odb
 ECO_CFG       := signoff/$(DESIGN)_eco.toml
@@ -219,8 +221,8 @@ ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB)
 
 signoff: finish eco handoff macro-views
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
-	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_eco || failed="$$failed signoff-eco"; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
+	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory check-reset || failed="$$failed check-reset"; \
 	for check in $(DB_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(BASE_CHECK) || failed="$$failed $$check"; \

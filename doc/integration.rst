@@ -472,8 +472,10 @@ in the cells that the ECO adds or resizes, of which there may be at most
 1,500. The ECO's sign-off configuration holds the ports, pins, pin order,
 outline, logic, clock tree and placement of the base. Fill is taken out
 and put back around the new cells, which the frozen check does not count as
-a change. Every net, clock nets among them, is routed again, so wires
-differ throughout the block. The GDS, netlist, SPEF and Liberty views therefore differ between
+a change. Every signal net is routed again from its guide, so signal
+wires differ throughout the block; the clock nets keep their wires. After
+routing, a few cells take their twin of a faster threshold voltage, with
+the same outline and pins, to mend the last transition misses. The GDS, netlist, SPEF and Liberty views therefore differ between
 the revisions, while the outline, pins and supply pins do not. The table
 below compares the two.
 

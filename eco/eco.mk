@@ -50,8 +50,9 @@ report-eco-plan: $(ECO_SDC)
 # -----------------------------------------------------------------------------
 
 # The post-route repair stage of the base, run on the base's final database
-# with the next stepping's constraints and margins, then the base's finish
-# stage for fill, GDS, netlist, SPEF and picture
+# with the next stepping's constraints and margins, then the threshold swaps
+# on the routed result, then the base's finish stage for fill, GDS, netlist,
+# SPEF and picture
 ECO_BASE      := $(BUILD)/finish/$(DESIGN).odb
 ECO_BASE_SPEF := $(BUILD)/finish/$(DESIGN).spef
 ECO_STAGE      = CORNERS="$(CORNERS)" SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) \
@@ -67,11 +68,20 @@ $(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
 	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log \
 	  flow/post_route.tcl
 
-$(ECO_DIR)/inputs.sha: $(ECO_DIR)/repair/$(DESIGN).odb FORCE
+# The last transition and setup misses, mended on the routed database by
+# swapping cells to faster twins of the same outline, with no wire changed
+$(ECO_DIR)/swap/inputs.sha: $(ECO_DIR)/repair/$(DESIGN).odb FORCE
+	$(call stamp,$< $(ECO_DIR)/repair/repaired.spef $(ECO_SDC) eco/repair.tcl eco/swap.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+
+$(ECO_DIR)/swap/$(DESIGN).odb: $(ECO_DIR)/swap/inputs.sha
+	INPUT_DB=$(ECO_DIR)/repair/$(DESIGN).odb SPEF_FILE=$(ECO_DIR)/repair/repaired.spef REPAIR_SETTINGS=eco/repair.tcl \
+	  $(ECO_STAGE) -log $(@D)/swap.log eco/swap.tcl
+
+$(ECO_DIR)/inputs.sha: $(ECO_DIR)/swap/$(DESIGN).odb FORCE
 	$(call stamp,$< $(ECO_SDC) flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha
-	INPUT_DB=$(ECO_DIR)/repair/$(DESIGN).odb $(ECO_STAGE) -log $(@D)/finish.log flow/finish.tcl
+	INPUT_DB=$(ECO_DIR)/swap/$(DESIGN).odb $(ECO_STAGE) -log $(@D)/finish.log flow/finish.tcl
 
 $(addprefix $(ECO_DIR)/$(DESIGN),.gds .v .spef .sdc): $(ECO_DIR)/$(DESIGN).odb
 	test -s $@

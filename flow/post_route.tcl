@@ -24,6 +24,14 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
 
+# Without a source of estimates, each net that the repair makes or changes
+# is timed without wire (EST-0027), and its buffers are sized for their pin
+# load alone. With the placement source it gets a Steiner-tree estimate,
+# while every other net keeps its extracted parasitics.
+if {$new_net_parasitics ne "none"} {
+  est::set_parasitics_src $new_net_parasitics
+}
+
 proc timing_summary {file label} {
   global corners
   set summary [open $file a]
@@ -149,12 +157,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Timing of the repaired netlist, on extracted and estimated parasitics
+timing_summary $out/post_route.txt repaired
+
 # -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
 
-# The nets whose pins changed are counted, and every net is then routed again
-# from its guide, as in the route stage. With the other nets' wires kept the
+# The nets whose pins changed are counted, and every signal net is then
+# routed again from its guide, as in the route stage; the clock nets too,
+# unless keep_clock_wires is set. With the other nets' wires kept the
 # router stopped three times on pins without an access point (DRT-1231) and
 # then kept 335 markers against the kept wires through 64 passes (run r11).
 set touched [dict create]
@@ -178,8 +190,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out/con
 global_connect
 
 set rerouted 0
+set clock_wires_kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$keep_clock_wires && [$net getSigType] eq "CLOCK"} {
+    incr clock_wires_kept
+    continue
+  }
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
@@ -191,6 +208,7 @@ puts $summary [format "%-28s %10d" "resizes taken back" $restored]
 puts $summary [format "%-28s %10d" "start cells moved" $moved]
 puts $summary [format "%-28s %10d" "nets with changed pins" [dict size $touched]]
 puts $summary [format "%-28s %10d" "nets routed" $rerouted]
+puts $summary [format "%-28s %10d" "clock nets kept" $clock_wires_kept]
 close $summary
 
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1

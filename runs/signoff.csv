@@ -25,16 +25,16 @@ sooke_ft_eco,bench_latency_cycles,6
 sooke_ft_eco,bench_load_end_ns,7187
 sooke_ft_eco,bench_load_start_ns,339
 sooke_ft_eco,bench_slot_use_ppm,1.00016e+06
-sooke_ft_eco,cell_area_um2,7423.38
+sooke_ft_eco,cell_area_um2,7432.42
 sooke_ft_eco,core_area_um2,28070.6
 sooke_ft_eco,die_area_um2,29568.2
-sooke_ft_eco,eco_cells,542
+sooke_ft_eco,eco_cells,551
 sooke_ft_eco,excepted_endpoints,0
 sooke_ft_eco,exceptions,2
-sooke_ft_eco,hold_slack_ns,0.002265
+sooke_ft_eco,hold_slack_ns,0.000889
 sooke_ft_eco,period_ns,1.0638
-sooke_ft_eco,power_mw,43.0036
-sooke_ft_eco,setup_slack_ns,-0.024783
+sooke_ft_eco,power_mw,42.9953
+sooke_ft_eco,setup_slack_ns,0.003525
 sooke_ft_eco,synth_cells,39608
 sooke_ft_eco,timed_endpoints,36496
-sooke_ft_eco,wire_length_um,446523
+sooke_ft_eco,wire_length_um,444915
