@@ -497,13 +497,13 @@ below compares the two.
      - 90 ps
    * - Cells added by the ECO
      - none
-     - 517 (run r12)
-   * - Cells resized by the ECO
+     - 523 (run r16)
+   * - Cells resized by the ECO, threshold swaps among them
      - none
-     - 25 (run r12)
+     - 28, 3 of them threshold swaps (run r16)
    * - Sign-off verdict
-     - SIGNOFF PASS (run r11)
-     - not signed off: setup -24.8 ps at SS, 29 pins over 90 ps (run r12)
+     - SIGNOFF PASS under the release bars (run r16)
+     - SIGNOFF PASS under the release bars (run r16)
 
 9. Not checked
 ==============

@@ -164,6 +164,26 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - not reached
      - not measured
      - 517 added, 25 resized
+   * - r15
+     - 2282188
+     - ECO repair on wire estimates with clock wires kept, then threshold swaps; SIGNOFF PASS sooke_ft_eco on the warm build
+     - +3.5 (ECO)
+     - 0.0 (ECO)
+     - +0.9 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,432 (ECO)
+     - 51,214 (ECO)
+   * - r16
+     - 2282188
+     - release 1.0: clean ``make signoff`` with the release bars, both revisions SIGNOFF PASS
+     - +9.5 (base), +3.5 (ECO)
+     - 0.0 (base), 0.0 (ECO)
+     - +5.6 (base, FF), +0.9 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,382 (base), 7,432 (ECO)
+     - 50,691 (base), 51,214 (ECO)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -11,28 +11,26 @@ AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
 (four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
 banks).
 
-![Routed layout of the base revision, run r13](runs/r13_clean_signoff/layout.png)
+![Routed layout of the ECO revision, run r16](runs/r16_release/layout.png)
 
-The base revision is **signed off**: one `make signoff` from a clean
-checkout of commit 9d4d0f9 with an empty build folder (run r13) gave
-`SIGNOFF PASS sooke_ft` (29 checks passed), and every own check passed on
-its final database. That run repeats run r11 exactly (same netlist, same
-timing summaries). The ECO revision of the next stepping
-(hold uncertainty 10 ps, transition 90 ps) is built by `make eco` but is
-**not signed off**: in r13, as in r12, `SIGNOFF OPEN sooke_ft_eco` with
-setup missed by 24.8 ps at SS on 18 endpoints and 29 pins over 90 ps. Both misses stand in `signoff/pending`
-under `sooke_ft_eco`, so the design as a whole, with both revisions, is
-not signed off.
+Both revisions are **signed off**, and release 1.0 is commit 2282188. One
+`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout
+of that commit with an empty build folder (run r16) built both revisions to
+GDS, wrote their hand-off views, and gave `SIGNOFF PASS sooke_ft` and
+`SIGNOFF PASS sooke_ft_eco` under the release bars, with every own check
+passing on both final databases. `signoff/pending` is empty. The base
+revision tapes out on the current stepping's limits; the ECO revision, made
+from the base's routed database, signs off against the next stepping's (hold
+uncertainty 10 ps, transition 90 ps).
 
 ## Targets and results
 
-The base figures come from the sign-off run of r13 (commit 9d4d0f9, clean
-`make signoff`), which equal those of r11, and the own checks on its final
-database. Paths through the macros and the power and IR drop rest
-on the macros' typical-only views and the specification's macro power, so
-those figures are estimates.
+All figures come from run r16 (commit 2282188): the sign-off runs of both
+configurations and the own checks on each final database. Paths through
+the macros and the power and IR drop rest on the macros' typical-only views
+and the specification's macro power, so those figures are estimates.
 
-| Target | Specification | Base revision, r13 |
+| Target | Specification | Base revision, r16 |
 |---|---|---|
 | Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +9.5 ps at SS, +135.1 ps at TT, +199.0 ps at FF |
 | Hold | 5 ps uncertainty, SS and FF | +18.5 ps at SS, +12.5 ps at TT, +5.6 ps at FF |
@@ -44,7 +42,7 @@ those figures are estimates.
 | Cell area | | 7,382 um2 of standard cells, 7,865 um2 of macros |
 | Global-route overflow | none | total 0, maximum 0 |
 | DRC | no marker | 0 router markers, 0 deck violations outside the stock rules |
-| Maximum transition | 120 ps on signal nets | no pin over; SRAM clock pins at most 87.3 ps at SS |
+| Maximum transition | 120 ps on signal nets | no pin over, worst 103.7 ps at SS |
 | SLVT share | at most 32% of cells | 4.81%, `scripts/cell_mix.tcl` |
 | Hold buffers | under 8% of cell area | 1.42% (1,429 buffers), `scripts/cell_mix.tcl` |
 | Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` |
@@ -55,21 +53,21 @@ those figures are estimates.
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 |
 | Clock trees | | insertion at SS 338 ps mean on `clk`, skew 52 ps, 12 buffer levels, `scripts/clock_tree.tcl` |
 
-The ECO revision was made from the base's final database by `make eco` and
-judged by `signoff run signoff/sooke_ft_eco.toml`, first in r12 and again,
-with the same figures, in r13. The table below gives
+The ECO revision is made from the base's final database by `make eco` and
+judged by `signoff run signoff/sooke_ft_eco.toml`. The table below gives
 its figures where they differ from the base or have a limit of their own.
 
-| Target | Next stepping | ECO revision, r13 (as r12) |
+| Target | Next stepping | ECO revision, r16 |
 |---|---|---|
-| Core clock | 940 MHz at SS, as the base | setup -24.8 ps at SS (18 endpoints, TNS -194.7 ps), +192.8 ps at FF: **missed** |
-| Hold | 10 ps uncertainty, SS and FF | +13.3 ps at SS, +2.3 ps at FF |
-| Maximum transition | 90 ps on signal nets | 29 pins over at SS, at most 151 ps; 6 at TT, 1 at FF: **missed** |
-| ECO size | at most 1,500 cells added or resized | 517 added, 25 resized (542) |
-| Frozen base | ports, pins, outline, logic, clock tree, placement | no start cell moved or removed |
-| SLVT share, hold buffers | as the base | 5.00% of cells, 1.41% of cell area |
-| Idle power, scan, floorplan | as the base | own checks pass |
-| DRC | no marker | 0 router markers |
+| Core clock | 940 MHz at SS, as the base | setup +3.5 ps at SS, +134.5 ps at TT, +196.6 ps at FF |
+| Hold | 10 ps uncertainty, SS and FF | +14.1 ps at SS, +7.9 ps at TT, +0.9 ps at FF |
+| Scan shift mode | 200 MHz | setup +2,390.5 ps at SS, hold as in the functional mode |
+| Maximum transition | 90 ps on signal nets | no pin over; worst 87.9 ps at SS, 77.1 ps at TT, 72.7 ps at FF |
+| ECO size | at most 1,500 cells added or resized | 523 added, 28 resized (551), of the resized 3 threshold swaps |
+| Frozen base | ports, pins, outline, logic, clock tree, placement | 0 changes in each; no start cell moved or removed |
+| SLVT share, hold buffers | as the base | 4.82% of cells, 1.41% of cell area (1,430 buffers) |
+| Idle power, scan, floorplan | as the base | own checks pass; idle power 5.2% of full load |
+| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules |
 
 ## Status
 
@@ -82,36 +80,26 @@ Closed:
   to register the P5 loop's base selects at P4 after the setup miss of r06.
   The bench passes all 12 runs on RTL and on both netlists from random
   starts.
-- The base revision: flow from RTL to GDS, `SIGNOFF PASS` from one clean
-  `make signoff` (r13, 153.5 minutes), own checks, hand-off views (`make
-  handoff`). `signoff/pending` is empty for it, and the `record` check
-  found its figures within 2% of `runs/signoff.csv`.
+- The base revision: flow from RTL to GDS, `SIGNOFF PASS` under the release
+  bars (r16; before it r11 and r13 without them), own checks, hand-off views.
+- The ECO revision of the next stepping: constraints (patches in `eco/`),
+  its sign-off configuration with its own limits, a frozen base and a
+  1,500-cell goal, and `make eco`, which repairs on extracted parasitics
+  with wire estimates for the nets it makes, keeps every base cell in
+  place and the clock nets' wires, routes the signal nets again, and then
+  swaps the drivers of the last pins over 90 ps to faster threshold twins of
+  the same outline (r15). `SIGNOFF PASS` under the release bars (r16).
 - The request capacity under response back-pressure is stated exactly
   (17 requests) and checked by the bench.
-- The next stepping's constraints (patches in `eco/`), its sign-off
-  configuration with its own limits, a frozen base and a 1,500-cell goal,
-  and the ECO stage (`make eco`), which locks every base cell in place and
-  routes again after the repair. Its hold at 10 ps of uncertainty passes at
-  SS and FF.
 
 Open:
-- The ECO revision misses setup at SS by 24.8 ps and leaves 29 pins over
-  90 ps (r12, repeated by r13). The repair times every net that it creates
-  without wire, so its buffers are too weak, and routing every net again
-  slowed the clock branches above the worst path. A second round with 30
-  ps of setup margin needed 2,032 more cells and was stopped, and wire
-  estimates for the new nets stopped OpenROAD with EST-0104 (runs/r12_eco).
-  Routing only the changed nets, each session starting again from the saved
-  database, stopped three times on scan-enable and scan-in pins without an
-  access point (DRT-1231), 5 to 43 minutes in, and never finished (r14).
-  The ECO revision is therefore not signed off.
-- Release 1.0 is not made. `signoff run --release` was not run, since the
-  ECO revision has open items.
-- `make post-route` routes every net again after the repair, which the
-  ECO revision uses. With the other nets' wires kept the router stops on
-  scan pins without an access point (DRT-1231, r11 and r14); the 335
-  markers of r11 were those of the stopped pass, kept because that trial
-  retried in the same session.
+- The post-route stage (`make post-route`, and the ECO's repair) routes
+  every signal net again from its guide rather than only the nets that the
+  repair touched. With the other nets' wires kept, the router stopped on
+  scan pins without an access point (DRT-1231) in three trials (r11, r14).
+- The ECO revision's hold at FF is +0.9 ps against 10 ps of uncertainty.
+  Timed inside a larger top, hold can read a few picoseconds worse than
+  in the block alone; the margin left for that is thin.
 - Three mutants survive. Two only keep a clock gate open while idle
   (`request.busy`, `learn_enable`); the bench may not reach inside the
   design, so only the idle-power check sees them. The third keeps a
@@ -122,8 +110,8 @@ Open:
   during the reset. Gate-level simulation found it from a random start
   (r11); the interface table now says so.
 - `lrn_ready` drives the learn output register's load select through two
-  gates and is now the worst setup path (+4.6 ps at SS in the flow's own
-  extraction), and `s_axi_bready` and `s_axi_rready` go through one.
+  gates and is the worst setup path at TT and FF, and `s_axi_bready` and
+  `s_axi_rready` go through one.
 - The hash as specified has rank 31 of 32.
 
 ## make signoff
@@ -131,11 +119,13 @@ Open:
 `make signoff` rebuilds the flow, builds the ECO revision, writes the
 hand-off views of both revisions, runs `signoff run` on
 `signoff/sooke_ft.toml` and `signoff/sooke_ft_eco.toml`, and then the own
-checks on both final databases, and fails if any part failed. From a clean
-checkout with an empty build folder it took 153.5 minutes on 8 threads on
-this machine (r13), while router trials shared the machine: the base flow to GDS about
-65 minutes, the ECO revision about 37, the hand-off views 4, each sign-off
-run 14 to 15, and the own checks of both revisions 21.
+checks on both final databases, and fails if any part failed.
+`SIGNOFF_FLAGS=--release` applies the release bars to both runs. From a
+clean checkout with an empty build folder it took 163.4 minutes on 8 threads
+on this machine (r16): the base flow to GDS about 59 minutes, the ECO
+revision 44, the hand-off views 4, each sign-off run 16, and the own checks
+of both revisions 24. The CI run of the same commit shared the machine for
+its first 14 minutes.
 
 ## Tools
 
@@ -154,14 +144,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sooke_ft.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan check and its bad
 case, `signoff run --early` on the placed database, and the four-state reset
-check and its bad case. From a clean clone of commit e60c054 with an empty
-`HOME` it passed in 11 minutes while a sign-off run shared the machine.
+check and its bad case. From a clean clone of commit 2282188 with an empty
+`HOME` it passed in 13.5 minutes while the release run shared the machine.
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
 | `make post-route` | repair of the routed base database on its extracted parasitics (not part of the base, see r11) |
-| `make eco` | the ECO revision from the base's final database, in `build/eco/` |
+| `make eco` | the ECO revision from the base's final database, in `build/eco/`: repair and routing (`build/eco/repair/`), threshold swaps (`build/eco/swap/`), fill and views |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both revisions in `build/handoff/base/` and `build/handoff/eco/` |
 | `make signoff` | everything above, the sign-off command on both configurations and the own checks on both databases |
 | `make report-clock-tree`, `report-eco-plan` | clock insertion, skew and crossing gap per corner; hold and transition counts under the next stepping's limits |
@@ -180,7 +170,7 @@ Build outputs go to `build/`, which is never committed.
 | `tb/`, `model/` | testbench and reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage; `flow/settings/` holds their settings by stage |
-| `eco/` | the next stepping's constraint patches, repair margins and make rules |
+| `eco/` | the next stepping's constraint patches, repair margins, threshold-swap stage and make rules |
 | `scripts/`, `tests/` | own checks, their benches and bad cases |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, design review, integration notes |
