@@ -18,7 +18,7 @@ Both revisions are **signed off**, and release 1.0 is commit 2282188. One
 of that commit with an empty build folder (run r16) built both revisions to
 GDS, wrote their hand-off views, and gave `SIGNOFF PASS sooke_ft` and
 `SIGNOFF PASS sooke_ft_eco` under the release bars, with every own check
-passing on both final databases. `signoff/pending` is empty. The base
+passing on both final databases. `tb/pending` (the open-items list; `signoff/pending` is gone) is empty. The base
 revision tapes out on the current stepping's limits; the ECO revision, made
 from the base's routed database, signs off against the next stepping's (hold
 uncertainty 10 ps, transition 90 ps).
