@@ -214,7 +214,7 @@ SIGNOFF_FLAGS ?=
 FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
 ECO_DB        := $(ECO_DIR)/$(DESIGN).odb
 ECO_CFG       := signoff/$(DESIGN)_eco.toml
-DB_CHECKS     := check-floorplan check-scan check-cells check-power report-clock-tree
+DB_CHECKS     := check-floorplan check-scan check-cells check-power report-power-breakdown report-clock-tree
 BASE_CHECK     = CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CELL_DB=$(FINAL_DB)
 ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB) CELL_DB=$(ECO_DB) \
                  POWER_NETLIST=$(ECO_DIR)/$(DESIGN).v POWER_SPEF=$(ECO_DIR)/$(DESIGN).spef

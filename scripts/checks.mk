@@ -16,7 +16,8 @@ CASES         := $(CHECKS)/cases
 RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case \
-        check-power check-power-case report-clock-tree report-clock-tree-case
+        check-power check-power-case report-power-breakdown report-power-breakdown-case \
+        report-clock-tree report-clock-tree-case
 
 # -----------------------------------------------------------------------------
 # Four-state reset check
@@ -88,6 +89,31 @@ check-power-case:
 	! CHECK_WORK=$(CASES)/power scripts/idle_power.sh $(CASES)/open_clock_gates.v $(POWER_SPEF) $(POWER_SDC) \
 	  > $(CASES)/open_clock_gates.log 2>&1
 	grep -q "^FAIL idle_power cells idle" $(CASES)/open_clock_gates.log
+
+# Standard-cell power by part, on the full-load window that check-power wrote
+POWER_BREAKDOWN = STAGE_DIR=$(CHECKS)/power_breakdown POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
+                  POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$(CHECKS)/power/full.saif POWER_SCOPE=sooke_ft_tb/dut \
+                  sta -no_init -no_splash -threads 4 -exit scripts/power_breakdown.tcl
+
+report-power-breakdown:
+	test -s $(CHECKS)/power/full.saif || { echo "FAIL power_breakdown no activity: run check-power first"; exit 1; }
+	rm -rf $(CHECKS)/power_breakdown
+	mkdir -p $(CHECKS)/power_breakdown
+	$(POWER_BREAKDOWN) > $(CHECKS)/power_breakdown/sta.log 2>&1 \
+	  || { echo "FAIL power_breakdown sta (see $(CHECKS)/power_breakdown/sta.log)"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_NETLIST) $(CHECKS)/power_breakdown/cells.json \
+	  $(CHECKS)/power_breakdown/registers_clock.json > $(CHECKS)/power_breakdown/breakdown.txt \
+	  || { cat $(CHECKS)/power_breakdown/breakdown.txt; exit 1; }
+	cat $(CHECKS)/power_breakdown/breakdown.txt
+
+# The breakdown must stop on a power report that names a cell the netlist lacks
+report-power-breakdown-case:
+	mkdir -p $(CASES)
+	sed '0,/"name": "/s//"name": "no_such_cell_/' $(CHECKS)/power_breakdown/cells.json > $(CASES)/unknown_cell.json
+	! cmp -s $(CHECKS)/power_breakdown/cells.json $(CASES)/unknown_cell.json
+	! python3 scripts/power_breakdown.py $(POWER_NETLIST) $(CASES)/unknown_cell.json \
+	  $(CHECKS)/power_breakdown/registers_clock.json > $(CASES)/unknown_cell.log 2>&1
+	grep -q "^FAIL power_breakdown 1 cells of the power report not in the netlist" $(CASES)/unknown_cell.log
 
 # -----------------------------------------------------------------------------
 # Clock trees
