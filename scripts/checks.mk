@@ -129,7 +129,7 @@ CLOCK_TREE    =  NUM_THREADS=4 TABLE_CORNERS="$(CLOCK_CORNERS)" $(OPENROAD) -no_
 # One session a corner, each with only its own Liberty loaded
 report-clock-tree:
 	mkdir -p $(CHECKS)
-	rm -f $(CHECKS)/clock_tree.txt $(CLOCK_CORNERS:%=$(CHECKS)/clock_tree_%.txt)
+	rm -f $(CHECKS)/clock_tree.txt $(CHECKS)/clock_tree_structure.txt $(CLOCK_CORNERS:%=$(CHECKS)/clock_tree_%.txt)
 	for corner in $(CLOCK_CORNERS); do \
 	  CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CHECK_SPEF) CORNERS=$$corner STAGE_DIR=$(CHECKS) $(CLOCK_TREE) || exit 1; \
 	done

@@ -66,7 +66,8 @@ unset_timing_derate
 
 # Each tree is walked from its port through buffers, inverters and clock
 # gates. A buffer or inverter with a free output is a dummy load of the tree
-# builder. Every sink keeps the cells above it.
+# builder. Every sink keeps the cells above it, and every cell its level
+# (the cells driven by the port net are level 1).
 set kinds {}
 foreach clock_name $clocks {
   set clock [get_clocks -quiet $clock_name]
@@ -79,11 +80,13 @@ foreach clock_name $clocks {
     fail "clock $clock_name does not come from one connected port"
   }
 
+  set port_net($clock_name) [$port getNet]
   set sinks($clock_name)  {}
   set cells($clock_name)  {}
   set drivers($clock_name) [list [get_full_name [lindex $sources 0]]]
   set tree_pins {}
   set dummies 0
+  set dummy_cells($clock_name) {}
   set queue [list [list [$port getNet] {}]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
@@ -124,10 +127,11 @@ foreach clock_name $clocks {
         }
         if {$output eq ""} {
           incr dummies
+          lappend dummy_cells($clock_name) [list [$inst getName] [expr {[llength $path] + 1}]]
           continue
         }
         lappend drivers($clock_name) [get_full_name [get_pins [$inst getName]/[[$output getMTerm] getName]]]
-        lappend cells($clock_name) [list [$inst getName] $kind [$output getNet]]
+        lappend cells($clock_name) [list [$inst getName] $kind [$output getNet] [expr {[llength $path] + 1}]]
         lappend queue [list [$output getNet] [concat $path [list [list [$inst getName] $kind]]]]
       } else {
         if {$kind eq "register" && ![get_property $pin is_register_clock]} {
@@ -530,6 +534,213 @@ dict for {label values} $summary_rows {
 }
 close $report
 show $out/clock_tree_$corner.txt
+
+# -----------------------------------------------------------------------------
+# Tree structure
+# -----------------------------------------------------------------------------
+
+# The structure does not change with the corner, so only the session of the
+# first corner writes it
+if {$corner eq [lindex $table_corners 0]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set structure [open $out/clock_tree_structure.txt w]
+  puts $structure "Clock tree structure of $database"
+
+  foreach clock_name $clocks {
+    set rule [string repeat - 77]
+    puts $structure "\n$rule\n$clock_name\n$rule"
+
+    # Cells by master
+    set tree_cells {}
+    foreach cell $cells($clock_name) {
+      lassign $cell cell_name cell_kind
+      lappend tree_cells [list $cell_name $cell_kind]
+    }
+    foreach cell $dummy_cells($clock_name) {
+      lappend tree_cells [list [lindex $cell 0] dummy]
+    }
+    set by_master {}
+    foreach cell $tree_cells {
+      lassign $cell cell_name cell_kind
+      set master [[$block findInst $cell_name] getMaster]
+      set type   [$master getName]
+      if {$cell_kind eq "buffer"} {
+        set library_cell [lindex [get_lib_cells -quiet */$type] 0]
+        if {$library_cell eq ""} {
+          fail "cell $type of $cell_name not in the libraries"
+        }
+        set cell_kind [expr {[get_property $library_cell is_inverter] ? "inverter" : "buffer"}]
+      } elseif {$cell_kind eq "gate"} {
+        set cell_kind "clock gate"
+      } else {
+        set cell_kind "dummy load"
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      set key [list $cell_kind $type]
+      lassign [expr {[dict exists $by_master $key] ? [dict get $by_master $key] : {0 0.0}}] count total
+      dict set by_master $key [list [expr {$count + 1}] [expr {$total + $area}]]
+    }
+    puts $structure "\nTree cells by master"
+    puts $structure [format "%-12s %-26s %6s %10s" kind master count "area um2"]
+    set cell_count 0
+    set cell_area  0.0
+    foreach cell_kind {buffer inverter "clock gate" "dummy load"} {
+      foreach key [lsort [dict keys $by_master]] {
+        if {[lindex $key 0] ne $cell_kind} continue
+        lassign [dict get $by_master $key] count area
+        puts $structure [format "%-12s %-26s %6d %10.2f" $cell_kind [lindex $key 1] $count $area]
+        incr cell_count $count
+        set cell_area [expr {$cell_area + $area}]
+      }
+    }
+    puts $structure [format "%-12s %-26s %6d %10.2f" total "" $cell_count $cell_area]
+    set chain_buffers [llength [lsearch -all -glob -index 0 $cells($clock_name) sram_clkbuf_*]]
+    puts $structure "The buffers include $chain_buffers of the SRAM clock chains (sram_clkbuf_*)."
+
+    # Registers on each net and their levels
+    set net_of(port) $port_net($clock_name)
+    foreach cell $cells($clock_name) {
+      lassign $cell cell_name cell_kind net
+      set net_of($cell_name) $net
+    }
+    set registers_on {}
+    set depths {}
+    foreach sink $sinks($clock_name) {
+      lassign $sink name kind path
+      if {$kind ne "register"} continue
+      set driver [expr {[llength $path] ? [lindex $path end 0] : "port"}]
+      dict incr registers_on [$net_of($driver) getName]
+      lappend depths [list [llength $path] $name]
+    }
+
+    # Cells by level
+    # Level 0 is the port, and its fanout that of the port net
+    set levels [dict create 0 [list 0 0 0 [list $port_net($clock_name)]]]
+    foreach cell $cells($clock_name) {
+      lassign $cell cell_name cell_kind net level
+      lassign [expr {[dict exists $levels $level] ? [dict get $levels $level] : {0 0 0 {}}}] count gates dummies nets
+      incr count
+      if {$cell_kind eq "gate"} {
+        incr gates
+      }
+      lappend nets $net
+      dict set levels $level [list $count $gates $dummies $nets]
+    }
+    foreach cell $dummy_cells($clock_name) {
+      set level [lindex $cell 1]
+      lassign [expr {[dict exists $levels $level] ? [dict get $levels $level] : {0 0 0 {}}}] count gates dummies nets
+      dict set levels $level [list $count $gates [expr {$dummies + 1}] $nets]
+    }
+    puts $structure "\nCells by level"
+    set columns "%-6s %6s %6s %6s %7s %7s %6s %9s %9s"
+    puts $structure [format $columns level cells gates dummy fanout fanout leaf registers registers]
+    puts $structure [format $columns "" "" "" loads mean maximum nets mean maximum]
+    set all_leaves {}
+    foreach level [lsort -integer [dict keys $levels]] {
+      lassign [dict get $levels $level] count gates dummies nets
+      set fanouts {}
+      set leaves  {}
+      foreach net $nets {
+        set fanout 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr fanout
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            incr fanout
+          }
+        }
+        lappend fanouts $fanout
+        if {[dict exists $registers_on [$net getName]]} {
+          lappend leaves [dict get $registers_on [$net getName]]
+        }
+      }
+      lappend all_leaves {*}$leaves
+      set fanout_figures [statistics $fanouts]
+      set leaf_figures   [statistics $leaves]
+      if {$level == 0} {
+        lassign {port - - -} level count gates dummies
+      }
+      puts $structure [format $columns $level $count $gates $dummies \
+        [value [lindex $fanout_figures 2]] [lindex $fanout_figures 3] \
+        [llength $leaves] [value [lindex $leaf_figures 2]] [lindex $leaf_figures 3]]
+    }
+    set leaf_figures [statistics $all_leaves]
+    puts $structure [format $columns all [llength $cells($clock_name)] "" "" "" "" \
+      [llength $all_leaves] [value [lindex $leaf_figures 2]] [lindex $leaf_figures 3]]
+    puts $structure "Cells counts the buffers, inverters and clock gates that drive a net, gates those of them"
+    puts $structure "that are clock gates, and dummy loads those on the level's input nets. Fanout counts the"
+    puts $structure "sink pins on the output nets, and a leaf net is one that drives a register."
+
+    # Levels to the registers
+    set depth_figures [statistics [lmap depth $depths { lindex $depth 0 }]]
+    set deepest [lindex [lsort -integer -decreasing -index 0 $depths] 0]
+    puts $structure ""
+    puts $structure [format "%-34s %d, at %s" "Levels to the deepest register" {*}$deepest]
+    puts $structure [format "%-34s %s" "Levels to the registers, mean" [value [lindex $depth_figures 2]]]
+    puts $structure "Levels count the buffers, inverters and clock gates from the port to the register."
+
+    # Routed wire by layer
+    # Each path of a wire is a series of points on one layer, and a via moves
+    # the path to the via's other layer at the last point
+    set tree_nets [concat [list $port_net($clock_name)] [lmap cell $cells($clock_name) { lindex $cell 2 }]]
+    set length_on {}
+    set unrouted 0
+    set decoder [odb::dbWireDecoder]
+    set path_codes  [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                       $odb::dbWireDecoder_VWIRE]
+    set point_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    set other_codes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT \
+                       $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]
+    foreach net $tree_nets {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        incr unrouted
+        continue
+      }
+      $decoder begin $wire
+      set last   {}
+      set routed 0
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $path_codes} {
+          set last {}
+        } elseif {$opcode in $point_codes} {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {[llength $last]} {
+            set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            dict incr length_on [[$decoder getLayer] getName] $length
+            set routed 1
+          }
+          set last $point
+        } elseif {$opcode ni $other_codes} {
+          fail "unparsed wire code $opcode on net [$net getName]"
+        }
+      }
+      if {!$routed} {
+        incr unrouted
+      }
+    }
+    set routing_layers [lmap layer [[$block getTech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      $layer getName
+    }]
+    puts $structure "\nRouted wire by layer"
+    puts $structure [format "%-8s %12s" layer "length um"]
+    set total 0
+    foreach layer_name $routing_layers {
+      if {![dict exists $length_on $layer_name]} continue
+      puts $structure [format "%-8s %12.1f" $layer_name [expr {double([dict get $length_on $layer_name]) / $dbu}]]
+      incr total [dict get $length_on $layer_name]
+    }
+    puts $structure [format "%-8s %12.1f" total [expr {double($total) / $dbu}]]
+    puts $structure "Tree nets [llength $tree_nets], nets without wire $unrouted"
+    unset net_of
+  }
+  close $structure
+  show $out/clock_tree_structure.txt
+}
 
 # -----------------------------------------------------------------------------
 # Combined table

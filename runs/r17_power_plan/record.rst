@@ -59,6 +59,26 @@ can save little at TT. Repair buffers take 6.17 mW, most of it (4.33 mW)
 the switching of the nets that they drive, which the wires would also draw
 without them.
 
+The r16 tree, from ``make report-clock-tree`` on the same database (the
+structure table is new in this run, ``clock_tree_structure_r16_base.txt``;
+insertion and skew from ``runs/r16_release/clock_tree.txt``):
+
+.. code-block:: text
+
+   clk                                   SS       FF
+   register sinks                      8078     8078
+   register insertion mean            338.2    203.3   (318.7 to 371.1 at SS)
+   register skew                       52.4     39.8
+   tree cells: 869 BUFx12 (202.7 um2, 42 of them SRAM chains), 2 BUFx6f,
+               4 clock gates, 628 dummy loads (48.8 um2 with 9 BUFx12)
+   levels to the deepest register      13 (gates counted), mean 10.3
+   level 10: 574 cells, 554 leaf nets of 11.5 registers mean (15 maximum)
+   routed tree wire: M2 4,665  M3 4,794  M4 2,429  M5 2,493  M6 631  M7 66
+                     total 15,077 um on 876 nets
+
+   axi_clk: 49 BUFx12, 5 BUFx4, 1 gate, 33 dummy loads; 12 levels;
+            36 leaf nets of 9.1 registers mean; 838 um of wire
+
 3. Clock tree trials
 ====================
 
