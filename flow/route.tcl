@@ -37,9 +37,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Timing repair keeps the buffers that it finds. On the tree of run r18 its
+# first move took out a buffer and stopped the incremental global route with
+# GRT-0228 (an edge's usage below zero), also when the design repair's
+# buffers were routed first in a session of their own.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
