@@ -206,8 +206,10 @@ $(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/
 	tclsh scripts/macro_views.tcl $< $@
 
 # The sign-off command and the own checks on each revision's final
-# database. Every part runs, and the target fails if any part failed. The
-# reset check reads the RTL, which both revisions share, so it runs once.
+# database. The two sign-off runs and the own checks run side by side, each
+# with its own log in build/signoff/, which are printed when all have ended.
+# Every part runs, and the target fails if any part failed. The reset check
+# reads the RTL, which both revisions share, so it runs once.
 SIGNOFF_CORES ?= 8
 # --release applies the release bars, where nothing may be open
 SIGNOFF_FLAGS ?=
@@ -220,14 +222,19 @@ ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB)
                  POWER_NETLIST=$(ECO_DIR)/$(DESIGN).v POWER_SPEF=$(ECO_DIR)/$(DESIGN).spef
 
 signoff: finish eco handoff macro-views
-	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"; \
-	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco || failed="$$failed signoff-eco"; \
-	$(MAKE) --no-print-directory check-reset || failed="$$failed check-reset"; \
-	for check in $(DB_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(BASE_CHECK) || failed="$$failed $$check"; \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK) || failed="$$failed $$check-eco"; \
-	done; \
+	@mkdir -p $(BUILD)/signoff; failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
+	  > $(BUILD)/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco \
+	  > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	{ $(MAKE) --no-print-directory check-reset || failed="$$failed check-reset"; \
+	  for check in $(DB_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(BASE_CHECK) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK) || failed="$$failed $$check-eco"; \
+	  done; } > $(BUILD)/signoff/own_checks.log 2>&1; \
+	wait $$base || failed="$$failed signoff"; \
+	wait $$eco || failed="$$failed signoff-eco"; \
+	cat $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both revisions ran, the own checks passed and the command did not fail"
 

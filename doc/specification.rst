@@ -590,6 +590,14 @@ standard-cell power to at most 15% of full load. The registers of the update
 loop and the scoreboard's word registers hang below one gate and are
 balanced together, so the gate's latency does not enter the loop's skew.
 
+Below the gates, the tree groups the registers into clusters of at most 24
+within 60 um, each driven by one ``BUFx4``, and uses ``BUFx4`` to ``BUFx12``
+on its branches, with no dummy loads. The tree and the registers' clock
+pins draw most of the standard cells' power in the workload, so the
+clusters are as wide as the leaf buffer's transition allows; the first
+release's clusters of about 11 registers, each on a ``BUFx12``, drew 4 mW
+more (Sooke-FT run records r17 and r18).
+
 The SRAM clock pins hang on an early branch of the tree, two branch levels
 above the deepest, through a chain of clock buffers with one buffer every
 40 um at most on the way to the macro. The macros then see the clock before
