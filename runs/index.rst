@@ -184,6 +184,36 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,382 (base), 7,432 (ECO)
      - 50,691 (base), 51,214 (ECO)
+   * - r17
+     - 3ec4767
+     - power breakdown of release 1.0; three clock-tree trials at the tree stage
+     - +2.9 (t2, tree stage)
+     - 0.0
+     - +9.3 (t2, FF, tree stage)
+     - not routed
+     - not run
+     - 7,053 (t2, tree stage)
+     - not counted
+   * - r18
+     - ab42f47
+     - base with BUFx4 leaves to GDS; sign-off failed clock transition at TT (33 pins); its ECO routed, then killed for memory
+     - +6.6 (base)
+     - 0.0
+     - +0.2 (base, FF)
+     - 0 / 0
+     - 0
+     - 7,193 (base)
+     - 49,606 (base)
+   * - r19
+     - a32bb85
+     - base with BUFx6f leaves and its ECO to GDS, both SIGNOFF PASS without the release bars; figures recorded
+     - +4.0 (base), +9.7 (ECO)
+     - 0.0 (base), 0.0 (ECO)
+     - +6.5 (base, FF), +1.8 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,209 (base), 7,262 (ECO)
+     - 49,695 (base), 50,246 (ECO)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

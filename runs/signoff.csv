@@ -6,18 +6,18 @@ sooke_ft,bench_latency_cycles,6
 sooke_ft,bench_load_end_ns,7187
 sooke_ft,bench_load_start_ns,339
 sooke_ft,bench_slot_use_ppm,1.00016e+06
-sooke_ft,cell_area_um2,7381.8
+sooke_ft,cell_area_um2,7209.23
 sooke_ft,core_area_um2,28070.6
 sooke_ft,die_area_um2,29568.2
 sooke_ft,excepted_endpoints,0
 sooke_ft,exceptions,2
-sooke_ft,hold_slack_ns,0.005643
+sooke_ft,hold_slack_ns,0.006455
 sooke_ft,period_ns,1.0638
-sooke_ft,power_mw,42.9255
-sooke_ft,setup_slack_ns,0.009482
+sooke_ft,power_mw,38.9729
+sooke_ft,setup_slack_ns,0.003972
 sooke_ft,synth_cells,39608
 sooke_ft,timed_endpoints,36496
-sooke_ft,wire_length_um,446367
+sooke_ft,wire_length_um,443009
 sooke_ft_eco,bench_cycles,6435
 sooke_ft_eco,bench_idle_end_ns,8657
 sooke_ft_eco,bench_idle_start_ns,7593
@@ -25,16 +25,16 @@ sooke_ft_eco,bench_latency_cycles,6
 sooke_ft_eco,bench_load_end_ns,7187
 sooke_ft_eco,bench_load_start_ns,339
 sooke_ft_eco,bench_slot_use_ppm,1.00016e+06
-sooke_ft_eco,cell_area_um2,7432.42
+sooke_ft_eco,cell_area_um2,7261.7
 sooke_ft_eco,core_area_um2,28070.6
 sooke_ft_eco,die_area_um2,29568.2
-sooke_ft_eco,eco_cells,551
+sooke_ft_eco,eco_cells,573
 sooke_ft_eco,excepted_endpoints,0
 sooke_ft_eco,exceptions,2
-sooke_ft_eco,hold_slack_ns,0.000889
+sooke_ft_eco,hold_slack_ns,0.001783
 sooke_ft_eco,period_ns,1.0638
-sooke_ft_eco,power_mw,42.9953
-sooke_ft_eco,setup_slack_ns,0.003525
+sooke_ft_eco,power_mw,39.0556
+sooke_ft_eco,setup_slack_ns,0.009727
 sooke_ft_eco,synth_cells,39608
 sooke_ft_eco,timed_endpoints,36496
-sooke_ft_eco,wire_length_um,444915
+sooke_ft_eco,wire_length_um,441641

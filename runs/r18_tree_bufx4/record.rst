@@ -59,7 +59,7 @@ Standard-cell power (``breakdown.txt``), against r16 in r17:
    standard cells          49606      25.237      29.456
 
 Idle power 1.23 mW, 4.9% of full load (limit 15%). Sign-off's figure was
-``power_mw`` = 38.67 mW (PASS of the power check).
+``power_mw`` = 38.707 mW (PASS of the power check).
 
 The tree (``clock_tree.txt``, ``clock_tree_structure.txt``):
 
@@ -95,7 +95,27 @@ same parasitics, a ``BUFx6f`` on the first net gave 63 ps at the far
 register, a ``BUFx8`` 57 ps and a ``BUFx12`` 49 ps, so the cluster's width
 and not only its buffer sets the transition.
 
-4. Next
+Besides ``clocks``, the record check failed, as expected after a change
+that moves the figures (``power_mw`` 38.707 against 42.925 recorded,
+``cell_area_um2`` 7,193 against 7,381.8); the run did not record.
+
+4. ECO revision on this base
+============================
+
+``make eco`` ran on this base with the ECO's configuration unchanged. Its
+repair (``post_route.txt``) found 188 pins over the transition margin and a
+hold miss of -4.3 ps at FF against the 10 ps uncertainty, and added 533
+cells and resized 19 (9 more resizes taken back), for setup +1.8 ps at SS
+and hold +1.7 ps at FF on its estimates; 27 pins stayed over the margin for
+the swap stage. It routed 49,895 signal nets again (523 clock nets kept)
+to 0 DRC markers. The stage was then killed by the kernel's out-of-memory
+killer during extraction, when the detailed router of run r19's route
+stage had started beside it (about 21 GB each): a hold on the second
+router was released when the first router's summary line appeared rather
+than when its session ended. The ECO revision of this base was not taken
+further, since the base itself fails ``clocks``.
+
+5. Next
 =======
 
 Two clock-tree trials on the r11 placement database (3 threads each),

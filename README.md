@@ -23,6 +23,13 @@ revision tapes out on the current stepping's limits; the ECO revision, made
 from the base's routed database, signs off against the next stepping's (hold
 uncertainty 10 ps, transition 90 ps).
 
+This commit is the candidate for release 1.1 (power recovery, runs r17 to
+r19): its clock tree takes the standard cells' workload power from 29.46 to
+25.50 mW, and `runs/signoff.csv` holds the figures of both revisions from
+run r19, in which both signed off without the release bars. Its clean
+release run and the README's figures for it follow in a later commit; the
+tables below are still release 1.0's.
+
 ## Targets and results
 
 All figures come from run r16 (commit 2282188): the sign-off runs of both
