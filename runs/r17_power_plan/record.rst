@@ -132,8 +132,10 @@ clock pins that they drive; ``Sequential`` holds the registers' own power,
 which rises by 0.2 mW with the slower edges of the ``BUFx4`` leaves. The
 arbiter tree fell from 554 leaf clusters to 266 (t1, t2) and 320 (t3).
 The stage's hold buffers fell from 1,309 to 1,206 (t2). t2 saves the most,
-4.2 mW at this stage, and is taken into the flow
-(``flow/settings/clock.tcl``). The register tree keeps its SRAM chains
+4.2 mW at this stage, and was taken into the flow
+(``flow/settings/clock.tcl``). After routing it left 33 clock pins over
+sign-off's 60 ps transition limit at TT (run r18), and the flow's tree has
+``BUFx6f`` leaves on clusters of at most 40 um since (run r19). The register tree keeps its SRAM chains
 (``BUFx12``, built after the tree as before) and its AXI padding.
 
 4. Plan
