@@ -363,8 +363,8 @@ top's arrival at the clock pin plus the block's insertion.
 
 The table below gives the block's clock insertion from each clock pin to its
 registers in the base revision, as the mean and the range over the
-registers, without derates (run r11, measured by the project's clock tree
-report on the final database and its extracted parasitics).
+registers, without derates (run r21, release 1.1, measured by the project's
+clock tree report on the final database and its extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +374,25 @@ report on the final database and its extracted parasitics).
      - Insertion at registers, SS (ps)
      - FF (ps)
    * - ``clk``
-     - 338.2 (318.7 to 371.1)
-     - 203.3 (190.1 to 229.9)
+     - 335.7 (305.5 to 360.3)
+     - 199.2 (182.6 to 215.5)
    * - ``axi_clk``
-     - 338.7 (324.4 to 342.8)
-     - 197.9 (187.7 to 201.3)
+     - 338.3 (325.4 to 342.8)
+     - 196.0 (188.1 to 200.0)
+
+5.3 Hold margin inside the block
+--------------------------------
+
+The block's own sign-off meets hold at FF with +6.5 ps beyond the 5 ps
+uncertainty in the base revision and with +1.8 ps beyond the 10 ps
+uncertainty in the ECO revision (run r21). A flat timing run of a top with
+its blocks' netlists and parasitics can read hold inside a block a few
+picoseconds worse than the block's own run, since the top's clock tree and
+its derates reach the block's registers. The ECO revision therefore has no
+margin for that beyond its uncertainty, and the base revision little. A
+top that times this block flat, or that adds clock uncertainty of its own
+at the block's registers, must check hold inside the block at FF and
+leave the block's registers out of any hold relaxation.
 
 6. Resets
 =========
@@ -432,9 +446,9 @@ rest on the power of section 7.3 and are estimates.
      - 51
      - 0.98
    * - ``VSS``
-     - 0.98
-     - 49
-     - 1.02
+     - 1.01
+     - 51
+     - 0.99
 
 7.3 Power
 ---------
@@ -443,9 +457,10 @@ The block's power is an estimate. Sign-off reads the macros' views without
 their power tables, so each macro draws the specification's assumed figure.
 The standard cells draw the power of the testbench's sustained workload run,
 computed on the final netlist with extracted parasitics. The table below
-gives the power of the base revision from its sign-off run (r11). Sign-off
-counted 13.4 mW for the macros, against the specification's 13.2 mW; the
-difference was not traced.
+gives the power of the base revision from its sign-off run in release 1.1
+(run r21); release 1.0 drew 29.5 mW in the standard cells and 42.9 mW in
+all (run r16). Sign-off counted 13.4 mW for the macros, against the
+specification's 13.2 mW; the difference was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +475,9 @@ difference was not traced.
    * - Macros together
      - 13.2
    * - Standard cells, sustained workload
-     - 29.5
+     - 25.5
    * - Block
-     - 42.9
+     - 39.0
 
 8. Revisions
 ============
@@ -497,13 +512,16 @@ below compares the two.
      - 90 ps
    * - Cells added by the ECO
      - none
-     - 523 (run r16)
+     - 551 (run r21)
    * - Cells resized by the ECO, threshold swaps among them
      - none
-     - 28, 3 of them threshold swaps (run r16)
+     - 22, 4 of them threshold swaps (run r21)
+   * - Hold slack at FF, against the uncertainty above
+     - +6.5 ps (run r21)
+     - +1.8 ps (run r21)
    * - Sign-off verdict
-     - SIGNOFF PASS under the release bars (run r16)
-     - SIGNOFF PASS under the release bars (run r16)
+     - SIGNOFF PASS under the release bars (run r21)
+     - SIGNOFF PASS under the release bars (run r21)
 
 9. Not checked
 ==============

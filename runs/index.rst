@@ -214,6 +214,26 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,209 (base), 7,262 (ECO)
      - 49,695 (base), 50,246 (ECO)
+   * - r20
+     - a6e0b7d
+     - trial: ECO route with the unchanged wires kept (958 nets), on r18's base; stopped on DRT-1231 after two passes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not reached
+     - not counted
+     - not counted
+   * - r21
+     - aaade45
+     - release 1.1: clean ``make signoff`` with the release bars, both revisions SIGNOFF PASS
+     - +4.0 (base), +9.7 (ECO)
+     - 0.0 (base), 0.0 (ECO)
+     - +6.5 (base, FF), +1.8 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,209 (base), 7,262 (ECO)
+     - 49,695 (base), 50,246 (ECO)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only
