@@ -122,7 +122,7 @@ Open:
 - The ECO revision's hold at FF is +1.8 ps against 10 ps of
   uncertainty, and the base's +6.5 ps against 5 ps. Timed inside a larger
   top, hold can read a few picoseconds worse than in the block alone; the
-  margin left for that is thin (integration notes, section 5.3).
+  margin left for that is thin (Sooke-FT Integration Notes, section 5.3).
 - The power levers that release 1.1 left alone: finer clock gating (5,682 of
   the 8,407 registers have an enable, and the scoreboard's 3,307 registers
   draw 3.17 mW at their clock pins), the 9,706 repair buffers (6.17 mW, most
