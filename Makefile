@@ -17,7 +17,7 @@ export QT_QPA_PLATFORM := offscreen
 
 
 .DELETE_ON_ERROR:
-PHONY_CI := ci ci-function ci-early
+PHONY_CI := ci ci-function ci-function-fix ci-early
 .PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
@@ -25,6 +25,7 @@ all: finish
 
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/fix.mk
 -include eco/eco.mk
 
 # -----------------------------------------------------------------------------
@@ -156,7 +157,9 @@ $(BUILD)/handoff/$(1)/$(DESIGN).%: $(2)/$(DESIGN).% $(BUILD)/handoff/$(1)/inputs
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_views,base,$(BUILD)/finish,$(SDC_FILE)))
+# The current stepping tapes out on the changed base (eco/fix.mk), whose
+# views stand in handoff/base as the base's did in release 1.1
+$(eval $(call handoff_views,base,$(FIX_DIR),$(SDC_FILE)))
 $(eval $(call handoff_views,eco,$(ECO_DIR),$(ECO_DIR)/constraints/func.sdc))
 
 HANDOFF_FILES := $(foreach revision,base eco, \
@@ -205,38 +208,58 @@ $(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/
 	mkdir -p $(@D)
 	tclsh scripts/macro_views.tcl $< $@
 
-# The sign-off command and the own checks on each revision's final
-# database. The two sign-off runs and the own checks run side by side, each
-# with its own log in build/signoff/, which are printed when all have ended.
-# Every part runs, and the target fails if any part failed. The reset check
-# reads the RTL, which both revisions share, so it runs once.
-SIGNOFF_CORES ?= 8
+# The sign-off command and the own checks on the base, the changed base and
+# the next stepping's revision. The three sign-off runs and three groups of
+# own checks run side by side, each with its own log in build/signoff/,
+# which are printed when all have ended. Every part runs, and the target
+# fails if any part failed. The reset check reads the patched RTL and the
+# changed base's netlist.
+SIGNOFF_CORES ?= 5
 # --release applies the release bars, where nothing may be open
 SIGNOFF_FLAGS ?=
 FINAL_DB      := $(BUILD)/finish/$(DESIGN).odb
+FIX_DB        := $(FIX_DIR)/$(DESIGN).odb
 ECO_DB        := $(ECO_DIR)/$(DESIGN).odb
+FIX_CFG       := signoff/$(DESIGN)_fix.toml
 ECO_CFG       := signoff/$(DESIGN)_eco.toml
 DB_CHECKS     := check-floorplan check-scan check-cells check-power report-power-breakdown report-clock-tree
 BASE_CHECK     = CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CELL_DB=$(FINAL_DB)
+FIX_CHECK      = CHECKS=$(BUILD)/checks/fix CHECK_DB=$(FIX_DB) SCAN_DB=$(FIX_DB) CELL_DB=$(FIX_DB) \
+                 POWER_NETLIST=$(FIX_DIR)/$(DESIGN).v POWER_SPEF=$(FIX_DIR)/$(DESIGN).spef
 ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB) CELL_DB=$(ECO_DB) \
                  POWER_NETLIST=$(ECO_DIR)/$(DESIGN).v POWER_SPEF=$(ECO_DIR)/$(DESIGN).spef
+# The nested makes take the databases as built, so that no two of them
+# recompute one stamp at once
+CHECK_MAKE     = $(MAKE) --no-print-directory $(foreach file,$(FINAL_DB) $(FIX_DB) $(ECO_DB) $(FIX_DIR)/$(DESIGN).v,-o $(file))
+SIGNOFF_RUN    = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
+                 > $(BUILD)/signoff/$(2).log 2>&1
 
-signoff: finish eco handoff macro-views
-	@mkdir -p $(BUILD)/signoff; failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
-	  > $(BUILD)/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco \
-	  > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	{ $(MAKE) --no-print-directory check-reset || failed="$$failed check-reset"; \
-	  for check in $(DB_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(BASE_CHECK) || failed="$$failed $$check"; \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK) || failed="$$failed $$check-eco"; \
-	  done; } > $(BUILD)/signoff/own_checks.log 2>&1; \
+signoff: finish fix eco handoff macro-views fix-sources
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.failed; \
+	$(call SIGNOFF_RUN,$(SIGNOFF_CFG),$(DESIGN)) & base=$$!; \
+	$(call SIGNOFF_RUN,$(FIX_CFG),$(DESIGN)_fix) & fix=$$!; \
+	$(call SIGNOFF_RUN,$(ECO_CFG),$(DESIGN)_eco) & eco=$$!; \
+	for revision in base fix eco; do \
+	  case $$revision in \
+	    base) settings="$(BASE_CHECK)" ;; fix) settings="$(FIX_CHECK)" ;; eco) settings="$(ECO_CHECK)" ;; \
+	  esac; \
+	  { for check in $(DB_CHECKS); do \
+	      $(CHECK_MAKE) $$check $$settings || echo "$$check-$$revision" >> $(BUILD)/signoff/checks.failed; \
+	    done; } > $(BUILD)/signoff/own_checks_$$revision.log 2>&1 & \
+	done; \
+	{ $(CHECK_MAKE) check-reset || echo check-reset >> $(BUILD)/signoff/checks.failed; \
+	  $(CHECK_MAKE) check-reset-netlist || echo check-reset-netlist >> $(BUILD)/signoff/checks.failed; \
+	} > $(BUILD)/signoff/own_checks_reset.log 2>&1; \
+	failed=""; \
 	wait $$base || failed="$$failed signoff"; \
+	wait $$fix || failed="$$failed signoff-fix"; \
 	wait $$eco || failed="$$failed signoff-eco"; \
-	cat $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
+	wait; \
+	cat $(BUILD)/signoff/own_checks_*.log $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_fix.log \
+	  $(BUILD)/signoff/$(DESIGN)_eco.log; \
+	if [ -s $(BUILD)/signoff/checks.failed ]; then failed="$$failed $$(cat $(BUILD)/signoff/checks.failed)"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions ran, the own checks passed and the command did not fail"
+	echo "signoff: the three configurations ran, the own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -250,8 +273,14 @@ ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci-function
 
+# The patched RTL and bench of the changed base, which the current stepping
+# tapes out, get the same function checks
+ci-function-fix: macro-views fix-sources
+	$(SIGNOFF) run $(FIX_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/ci-function-fix
+
 ci-early: $(BUILD)/global/$(DESIGN).odb macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan-case check-reset check-reset-case
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-function ci-function-fix ci-flow ci-early check-floorplan-case check-reset check-reset-case
+	@echo "ci: 8 passed, 0 failed"

@@ -172,3 +172,75 @@ found no other fault.
        estimate.
      - Runs r02 and r04
 
+2. Functional ECO of release 1.2
+================================
+
+The plan of the functional ECO, which makes ``rsp_valid`` and ``lrn_valid``
+0 from the first edge of a core reset, was reviewed against the
+requirements and release 1.1. The table below keeps its findings in the
+form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A patch that fixes only the learn gate passes the bench on RTL and
+       netlists, the mutants, equivalence and the four-state check. The
+       stale ``rsp_valid`` needs the pipeline gate closed with all 32
+       scoreboard busy bits 0 at the first edge, about 2^-38 of random
+       starts, while the stale ``lrn_valid`` shows in about 3% of them. The
+       four-state model of the gate also turns an unknown enable into an
+       edge.
+     - High
+     - The four-state reset check gains a directed case that sets both
+       valids to 1 behind both gates closed, with known values, and needs
+       both at 0 after the first edge. It runs on the patched RTL and on
+       the changed base's netlist.
+     - ``make check-reset`` and ``check-reset-netlist``. ``make
+       check-reset-case`` shows it failing on release 1.1. Copies fixed at
+       one gate only failed it (run r22)
+   * - E2
+     - A goal on ``nets_rerouted`` at the plan's figure would fail the
+       release bars in the fallback that routes every signal net after
+       DRT-1231, because the release bars allow nothing open.
+     - High
+     - Goals bound the change's cells and power only. ``nets_rerouted`` is
+       recorded for each routing method that was run.
+     - Sign-off configurations of the changed base and the next stepping,
+       runs r22 and r23
+   * - E3
+     - The ``[frozen]`` clock-tree item fails on any added flop, and the
+       plan allowed exceptions only for removed or moved items.
+     - Medium
+     - ``except`` names each removed cell, added flop and moved clock
+       sink, with its reason. The change as made has none of them.
+     - ``frozen`` in the sign-off of the changed base, run r22
+   * - E4
+     - The plan's reason said that a receiver with a reset of its own
+       could then stop sharing ``rst_n``. A response waiting at the first
+       edge of a reset is still presented and discarded at that edge.
+     - Medium
+     - The gain is stated as both valids reading 0 at every edge after the
+       first, with no unknown in a four-state reset simulation. The rule
+       that no transfer takes place at an edge at which ``rst_n`` is low
+       stays.
+     - Sooke-FT Interface Specification, section 8.2, and Sooke-FT
+       Integration Notes, section 6
+   * - E5
+     - The valids at 0 in scan shift too cannot be met. With ``scan_en``
+       the gates are open and the valid flops load chain data, and only a
+       path from ``rst_n`` to the output ports would force 0, which the
+       interface forbids and the learn budget of about 24 ps cannot carry.
+     - Medium
+     - The requirement holds in the functional mode from any state,
+       including one that a shift leaves. The shift mode keeps its chains
+       and its timing.
+     - ``make check-scan`` and the shift mode's timing in sign-off, runs
+       r22 and r23
+

@@ -15,11 +15,15 @@ and the behaviour behind them, are specified in the Sooke-FT Interface
 Specification. These notes give what the chip's top level must provide and
 what it receives.
 
-Two revisions are delivered. The base revision tapes out in the current
-stepping. The ECO revision serves the next stepping, which signs off with
+Two revisions are delivered, and from release 1.2 on both carry its
+functional change, which clears the response and learn valids from the
+first edge of a core reset (section 6). The current stepping tapes out on
+the changed base, which is release 1.1's signed-off base with an inverter,
+three OR gates and three buffers added by a script on its routed database
+(run r23). The ECO revision serves the next stepping, which signs off with
 tighter hold and transition limits (Sooke-FT Specification, section 15). It
-is made by a script on the routed database of the base that only adds
-buffers and resizes cells. The function, the macros, the ports, the clock
+is made by a script on the routed database of the changed base that only
+adds buffers and resizes cells. The function, the macros, the ports, the clock
 gates and the clock-tree buffers are frozen, and every cell of the base
 keeps its place. The outline and pins of section 3 therefore serve both
 revisions. Section 8 gives what differs between them.
@@ -27,10 +31,10 @@ revisions. Section 8 gives what differs between them.
 2. Hand-off views
 =================
 
-``make handoff`` writes one set of views for each revision, those of the
-base into ``build/handoff/base/`` and those of the ECO revision into
-``build/handoff/eco/``. The base views come from the final database of the
-base and its functional constraints. The ECO views come from the final
+``make handoff`` writes one set of views for each revision that tapes out,
+those of the changed base into ``build/handoff/base/`` and those of the ECO
+revision into ``build/handoff/eco/``. The base views come from the final
+database of the changed base and the base's functional constraints. The ECO views come from the final
 database of the ECO and the next stepping's functional constraints, and the
 ECO database is built first where it is missing. One script writes the
 timing and abstract views of both revisions. The table below lists the
@@ -405,6 +409,14 @@ takes place on a port at an edge at which its reset is low. The parser, the
 action stage and the control-plane queue must treat such edges in the same
 way, which is simplest when they share ``rst_n``. After a core reset the
 block clears its table before it takes requests.
+
+From release 1.2 on, ``rsp_valid`` and ``lrn_valid`` are 0 at every edge
+after the first edge at which ``rst_n`` is low, from any state, so a
+four-state simulation of a core reset sees neither unknown after that edge.
+A response or learn record that waits at the first edge is still presented
+there and discarded, so the rule above stays. In release 1.1 both valids
+were 0 only from the second edge, and after power-up the first could leave
+a stale 1.
 
 7. Power
 ========

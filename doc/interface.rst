@@ -911,8 +911,8 @@ therefore waits, and runs once the table clear has ended.
 --------------
 
 The four statistics count the events of section 4.4. Each is a 32-bit
-counter that wraps, is cleared only by a core reset, and reads 0 from the
-second ``clk`` edge of a core reset on (section 8.2). They are counted in the ``clk`` domain. A read returns the
+counter that wraps, is cleared only by a core reset, and reads 0 after the
+second ``clk`` edge of a core reset (section 8.2). They are counted in the ``clk`` domain. A read returns the
 exact count when no request has been accepted or answered in the 8 ``clk``
 cycles before its address transfers. During traffic the value read may lag
 by those cycles.
@@ -985,10 +985,12 @@ outputs.
      - 0 while the table clear runs. It rises at least 256 and at most 264
        cycles after the first edge at which ``rst_n`` is high
    * - ``rsp_valid``, ``lrn_valid``
-     - 0 from the second edge at which ``rst_n`` is low (section 8.3). After
-       power-up the first edge can leave a stale 1, on which no transfer
-       takes place
+     - 0 from the first edge at which ``rst_n`` is low
      - 0 until a response or record exists
+   * - ``STATUS.READY``
+     - 0 in every read whose data is registered after the first edge at
+       which ``rst_n`` is low
+     - 0 until the table clear has ended
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 0 from the first edge at which ``axi_rst_n`` is low
      - 0 until a valid is sampled high (section 7.1)
@@ -996,15 +998,22 @@ outputs.
      - 0 from the first edge at which ``axi_rst_n`` is low
      - 0 until a write or read has been taken
 
+Release 1.1 behaves otherwise in two rows. Its ``rsp_valid`` and
+``lrn_valid`` are 0 only from the second edge at which ``rst_n`` is low, and
+after power-up the first edge can leave a stale 1 on either, on which no
+transfer takes place. Its ``STATUS.READY`` reads 0 only in reads registered
+after the second edge. Both follow from the reset entering the ``clk`` gate
+enables through one register alone (section 8.3).
+
 A request offered in the first cycle after ``rst_n`` rises is taken once the
 clear has ended and sees an empty table. An AXI access offered in the first
 cycle after ``axi_rst_n`` rises is sampled at the next edge and taken by the
 handshake of section 7.1. While only
-``rst_n`` is low, the AXI port works normally, READY reads 0 and the
-statistics read 0 from the second ``clk`` edge of the reset on. A read whose
-data is registered at the first edge returns the values from just before
-the reset, because the reset reaches the gated core registers through one
-register stage (section 8.3). While only ``axi_rst_n`` is low, the request, response and
+``rst_n`` is low, the AXI port works normally. READY reads 0 as the table
+above gives, and the statistics read 0 in every read registered after the
+second ``clk`` edge of the reset, because the statistics gate still takes
+the reset through one register stage (section 8.3). A read whose data is
+registered at the first edge returns the values from just before the reset. While only ``axi_rst_n`` is low, the request, response and
 learn ports work normally. ``AGING_INTERVAL`` is then 0, so the scanner
 issues no new step, though a step already waiting for a slot may still be
 applied.
@@ -1018,11 +1027,15 @@ are not allowed and their effect is not specified.
 
 Each reset is ORed into the enable of every clock gate of its domain. The
 gate's latch passes the enable in the low phase before an edge. ``rst_n``
-enters the ``clk`` gate enables through one register, so every flop behind
-a ``clk`` gate loads its reset value from the second edge of the reset, even
-after a long idle period with the gate closed, and the request port, which
-runs on the free clock, from the first. A gate can only be closed at the
-first edge when nothing is in flight behind it. All pipeline, scoreboard and
+enters the enables of the pipeline and learn gates from the pin and again
+through one register, which holds them open at the first edge after the
+reset. Every flop behind those gates therefore loads its reset value from
+the first edge of the reset, even after a long idle period with the gates
+closed, as the request port does on the free clock. The statistics gate
+takes ``rst_n`` through the register alone, so the statistics load their
+reset value from the second edge. In release 1.1 the pipeline and learn
+gates also took it through the register alone, and a gate could then be
+closed at the first edge when nothing was in flight behind it. All pipeline, scoreboard and
 queue flops reset together, and none takes its reset value from an earlier
 stage, so one edge clears every operation in flight. The memories are
 rewritten by the table clear afterwards. The command handshake needs the

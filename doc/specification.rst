@@ -617,9 +617,17 @@ Both resets are active low and synchronous to their own clocks. Each reset is
 ORed into the enable of every clock gate of its domain, so that it reaches
 registers behind a closed gate. The reset fans out from its pin to the data
 input of every flop of its domain within the 640 ps that its input budget
-leaves. Into the ``clk`` gate enables it passes through one register
-(``reset_registered``), because the gates are clocked early, so registers
-behind those gates reset from the second edge of the reset. ``axi_rst_n``
+leaves. The pipeline and learn gates take ``rst_n`` from the pin as well as
+through one register (``reset_registered``), so that every register behind
+them resets from the first edge of the reset. The gates are clocked early,
+about 260 ps ahead of the registers' mean arrival at SS, which leaves the
+pin's path into their enables about 300 ps. The path is an inverter after
+the pin's input buffer, a buffer, and one OR gate at each gate's enable
+pin, and it takes 142 ps to the pipeline gate (run r22). The
+statistics gate takes the reset through the register alone, so the
+statistics reset from the second edge. Release 1.1 took the reset through
+the register alone into every ``clk`` gate (Sooke-FT Interface
+Specification, section 8.2). ``axi_rst_n``
 enters its gate enable from the pin, which the 2,128 ps period allows. The minimum length of each reset,
 and why it covers every gate latch, pipeline stage and handshake, is given
 in the Sooke-FT Interface Specification, section 8.3. What each reset

@@ -30,8 +30,8 @@ $(ECO_DIR)/constraints/%.sdc: constraints/%.sdc eco/%.sdc.patch
 # alone is counted, because it times the scan inputs' hold as well. In the
 # shift mode the kit's clock-gate view passes no rising edge through a gate
 # held open, so the registers behind the gates would go untimed.
-PLAN_DB      ?= $(BUILD)/finish/$(DESIGN).odb
-PLAN_SPEF    ?= $(BUILD)/finish/$(DESIGN).spef
+PLAN_DB      ?= $(FIX_DIR)/$(DESIGN).odb
+PLAN_SPEF    ?= $(FIX_DIR)/$(DESIGN).spef
 PLAN_DIR     ?= $(ECO_DIR)/plan
 PLAN_THREADS ?= 4
 
@@ -49,24 +49,30 @@ report-eco-plan: $(ECO_SDC)
 # ECO database
 # -----------------------------------------------------------------------------
 
-# The post-route repair stage of the base, run on the base's final database
-# with the next stepping's constraints and margins, then the threshold swaps
-# on the routed result, then the base's finish stage for fill, GDS, netlist,
-# SPEF and picture
-ECO_BASE      := $(BUILD)/finish/$(DESIGN).odb
-ECO_BASE_SPEF := $(BUILD)/finish/$(DESIGN).spef
+# The post-route repair stage of the base, run on the changed base's final
+# database (eco/fix.mk) with the next stepping's constraints and margins,
+# then the threshold swaps on the routed result, then the base's finish
+# stage for fill, GDS, netlist, SPEF and picture
+ECO_BASE      := $(FIX_DIR)/$(DESIGN).odb
+ECO_BASE_SPEF := $(FIX_DIR)/$(DESIGN).spef
 ECO_STAGE      = CORNERS="$(CORNERS)" SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) \
                  $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: eco
 eco: $(ECO_DIR)/$(DESIGN).odb
 
+# ECO_ROUTE chooses how the repair is routed: "changed" routes only the
+# nets whose pins changed and keeps every other wire (eco/repair_changed.tcl),
+# "all" routes every signal net again from its guide (flow/post_route.tcl)
+ECO_ROUTE  ?= changed
+ECO_REPAIR := $(if $(filter all,$(ECO_ROUTE)),flow/post_route.tcl,eco/repair_changed.tcl eco/route_changed.tcl)
+
 $(ECO_DIR)/repair/inputs.sha: $(ECO_BASE) $(ECO_SDC) FORCE
-	$(call stamp,$< $(ECO_BASE_SPEF) $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< $(ECO_BASE_SPEF) $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(ECO_REPAIR) $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS) ECO_ROUTE=$(ECO_ROUTE))
 
 $(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
 	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log \
-	  flow/post_route.tcl
+	  $(firstword $(ECO_REPAIR))
 
 # The last transition and setup misses, mended on the routed database by
 # swapping cells to faster twins of the same outline, with no wire changed

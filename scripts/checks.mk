@@ -15,7 +15,7 @@ POWER_SDC     ?= constraints/func.sdc
 CASES         := $(CHECKS)/cases
 RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-reset check-reset-case check-scan check-scan-case check-cells check-cells-case \
+.PHONY: check-reset check-reset-netlist check-reset-case check-scan check-scan-case check-cells check-cells-case \
         check-power check-power-case report-power-breakdown report-power-breakdown-case \
         report-clock-tree report-clock-tree-case
 
@@ -23,18 +23,32 @@ RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # Four-state reset check
 # -----------------------------------------------------------------------------
 
-check-reset:
-	CHECK_WORK=$(CHECKS)/reset scripts/reset_xcheck.sh
+# The check runs on the changed base, whose RTL and netlist clear both valids
+# at the first reset edge. The patched copy is made by a nested make, because
+# this file is read before the one that defines it.
+RESET_NETLIST ?= $(FIX_DIR)/$(DESIGN).v
 
-# The check must see the write response valid unknown once its reset is lost
+check-reset:
+	$(MAKE) --no-print-directory $(FIX_DIR)/rtl/sooke_ft.sv
+	RTL_FILES="$(FIX_RTL_FILES)" CHECK_WORK=$(CHECKS)/reset scripts/reset_xcheck.sh
+
+check-reset-netlist:
+	NETLIST=$(RESET_NETLIST) CHECK_WORK=$(CHECKS)/reset_netlist scripts/reset_xcheck.sh
+
+# The check must see the write response valid unknown once its reset is lost,
+# and both valids still 1 after the first reset edge on the unchanged RTL
 check-reset-case:
 	mkdir -p $(CASES)
+	$(MAKE) --no-print-directory $(FIX_DIR)/rtl/sooke_ft.sv
 	sed -f tests/cases/lost_bvalid_reset.sed rtl/axi_lite_regs.sv > $(CASES)/axi_lite_regs.sv
 	! cmp -s rtl/axi_lite_regs.sv $(CASES)/axi_lite_regs.sv
-	! RTL_FILES="$(patsubst rtl/axi_lite_regs.sv,$(CASES)/axi_lite_regs.sv,$(RTL_LIST))" \
+	! RTL_FILES="$(patsubst rtl/axi_lite_regs.sv,$(CASES)/axi_lite_regs.sv,$(FIX_RTL_FILES))" \
 	  CHECK_WORK=$(CASES)/reset scripts/reset_xcheck.sh > $(CASES)/lost_bvalid_reset.log 2>&1
 	grep -q "^XCHECK unknown s_axi_bvalid" $(CASES)/lost_bvalid_reset.log
-	grep -q "^FAIL reset_xcheck" $(CASES)/lost_bvalid_reset.log
+	grep -q "^FAIL reset_xcheck traffic" $(CASES)/lost_bvalid_reset.log
+	! RTL_FILES="$(RTL_LIST)" CHECK_WORK=$(CASES)/reset_base scripts/reset_xcheck.sh > $(CASES)/base_reset.log 2>&1
+	grep -q "^PASS reset_xcheck traffic" $(CASES)/base_reset.log
+	grep -q "^FAIL reset_xcheck held_valids rsp_valid 1 lrn_valid 1 after the first reset edge" $(CASES)/base_reset.log
 
 # -----------------------------------------------------------------------------
 # Scan chains

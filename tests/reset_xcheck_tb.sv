@@ -153,6 +153,15 @@ module reset_xcheck_tb;
   end
 
   // ==========================================================================
+  // Held valids behind closed gates
+  // ==========================================================================
+
+  // Tasks that record the reset values of the valids and of every term of
+  // both clk gate enables, deposit their held state, and list the open gates.
+  // The script writes them for the RTL or for the netlist's cell instances.
+  `include "held_state.svh"
+
+  // ==========================================================================
   // Traffic
   // ==========================================================================
 
@@ -260,6 +269,7 @@ module reset_xcheck_tb;
     repeat (CORE_RESET)
       @(posedge clk);
     @(negedge clk);
+    record_reset_values();
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
     checking  = 1'b1;
@@ -287,6 +297,22 @@ module reset_xcheck_tb;
       @(negedge clk);
     $display("XCHECK cycles %0d samples %0d unknowns %0d responses %0d learns %0d axi_responses %0d",
              cycle, samples, unknowns, responses, learns, axi_responses);
+
+    // Both valids 1 under back-pressure with both gates closed, then the
+    // first edge of a core reset
+    checking  = 1'b0;
+    rsp_ready = 1'b0;
+    lrn_ready = 1'b0;
+    @(negedge clk);
+    #(CLOCK_PERIOD / 8);
+    deposit_held_state();
+    #(CLOCK_PERIOD / 8);
+    $display("XCHECK held unknown_resets %0d open_gates %0d rsp_valid %b lrn_valid %b",
+             unknown_resets(), open_gates(), rsp_valid, lrn_valid);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    $display("XCHECK first_edge rsp_valid %b lrn_valid %b ready_cleared %b", rsp_valid, lrn_valid, ready_cleared());
     $finish;
   end
 
