@@ -209,11 +209,10 @@ $(BUILD)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/
 	tclsh scripts/macro_views.tcl $< $@
 
 # The sign-off command and the own checks on the base, the changed base and
-# the next stepping's revision. The three sign-off runs and three groups of
-# own checks run side by side, each with its own log in build/signoff/,
-# which are printed when all have ended. Every part runs, and the target
-# fails if any part failed. The reset check reads the patched RTL and the
-# changed base's netlist.
+# the next stepping's revision, each with its own log in build/signoff/.
+# The base's part needs only the base and can run while the revisions are
+# built (make -j2 signoff). Each part records what failed and goes on, and
+# the signoff target prints every log and fails if any part failed.
 SIGNOFF_CORES ?= 5
 # --release applies the release bars, where nothing may be open
 SIGNOFF_FLAGS ?=
@@ -231,34 +230,40 @@ ECO_CHECK      = CHECKS=$(BUILD)/checks/eco CHECK_DB=$(ECO_DB) SCAN_DB=$(ECO_DB)
 # The nested makes take the databases as built, so that no two of them
 # recompute one stamp at once
 CHECK_MAKE     = $(MAKE) --no-print-directory $(foreach file,$(FINAL_DB) $(FIX_DB) $(ECO_DB) $(FIX_DIR)/$(DESIGN).v,-o $(file))
-SIGNOFF_RUN    = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
-                 > $(BUILD)/signoff/$(2).log 2>&1
+# $(1) configuration, $(2) name of its log and output folder
+SIGNOFF_RUN    = { $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
+                   > $(BUILD)/signoff/$(2).log 2>&1 || echo $(2) >> $(BUILD)/signoff/$(2).failed; }
+# $(1) revision, $(2) its settings
+OWN_CHECKS     = { for check in $(DB_CHECKS); do \
+                     $(CHECK_MAKE) $$check $(2) || echo "$$check-$(1)" >> $(BUILD)/signoff/checks_$(1).failed; \
+                   done; } > $(BUILD)/signoff/own_checks_$(1).log 2>&1
+SIGNOFF_LOGS   = $(addprefix $(BUILD)/signoff/,own_checks_base.log own_checks_fix.log own_checks_eco.log \
+                   own_checks_reset.log $(DESIGN).log $(DESIGN)_fix.log $(DESIGN)_eco.log)
 
-signoff: finish fix eco handoff macro-views fix-sources
-	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.failed; \
-	$(call SIGNOFF_RUN,$(SIGNOFF_CFG),$(DESIGN)) & base=$$!; \
-	$(call SIGNOFF_RUN,$(FIX_CFG),$(DESIGN)_fix) & fix=$$!; \
-	$(call SIGNOFF_RUN,$(ECO_CFG),$(DESIGN)_eco) & eco=$$!; \
-	for revision in base fix eco; do \
-	  case $$revision in \
-	    base) settings="$(BASE_CHECK)" ;; fix) settings="$(FIX_CHECK)" ;; eco) settings="$(ECO_CHECK)" ;; \
-	  esac; \
-	  { for check in $(DB_CHECKS); do \
-	      $(CHECK_MAKE) $$check $$settings || echo "$$check-$$revision" >> $(BUILD)/signoff/checks.failed; \
-	    done; } > $(BUILD)/signoff/own_checks_$$revision.log 2>&1 & \
-	done; \
-	{ $(CHECK_MAKE) check-reset || echo check-reset >> $(BUILD)/signoff/checks.failed; \
-	  $(CHECK_MAKE) check-reset-netlist || echo check-reset-netlist >> $(BUILD)/signoff/checks.failed; \
+.PHONY: signoff-base signoff-revisions
+
+signoff-base: finish macro-views
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/$(DESIGN).failed $(BUILD)/signoff/checks_base.failed; \
+	$(call SIGNOFF_RUN,$(SIGNOFF_CFG),$(DESIGN)) & \
+	$(call OWN_CHECKS,base,$(BASE_CHECK)); \
+	wait
+
+signoff-revisions: fix eco handoff macro-views fix-sources
+	@mkdir -p $(BUILD)/signoff; \
+	rm -f $(addprefix $(BUILD)/signoff/,$(DESIGN)_fix.failed $(DESIGN)_eco.failed checks_fix.failed checks_eco.failed checks_reset.failed); \
+	$(call SIGNOFF_RUN,$(FIX_CFG),$(DESIGN)_fix) & \
+	$(call SIGNOFF_RUN,$(ECO_CFG),$(DESIGN)_eco) & \
+	$(call OWN_CHECKS,fix,$(FIX_CHECK)) & \
+	$(call OWN_CHECKS,eco,$(ECO_CHECK)) & \
+	{ $(CHECK_MAKE) check-reset || echo check-reset >> $(BUILD)/signoff/checks_reset.failed; \
+	  $(CHECK_MAKE) check-reset-netlist || echo check-reset-netlist >> $(BUILD)/signoff/checks_reset.failed; \
 	} > $(BUILD)/signoff/own_checks_reset.log 2>&1; \
-	failed=""; \
-	wait $$base || failed="$$failed signoff"; \
-	wait $$fix || failed="$$failed signoff-fix"; \
-	wait $$eco || failed="$$failed signoff-eco"; \
-	wait; \
-	cat $(BUILD)/signoff/own_checks_*.log $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_fix.log \
-	  $(BUILD)/signoff/$(DESIGN)_eco.log; \
-	if [ -s $(BUILD)/signoff/checks.failed ]; then failed="$$failed $$(cat $(BUILD)/signoff/checks.failed)"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	wait
+
+signoff: signoff-base signoff-revisions
+	@cat $(SIGNOFF_LOGS); \
+	failed=$$(cat $(BUILD)/signoff/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: the three configurations ran, the own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------

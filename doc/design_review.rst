@@ -153,7 +153,8 @@ found no other fault.
      - Stated in the Sooke-FT Interface Specification, sections 7.4 and
        8.2: READY and the statistics read 0 from the second ``clk`` edge of
        a core reset. The read path is not masked, because a read that meets
-       the reset's first edge races it either way.
+       the reset's first edge races it either way. From release 1.2 on,
+       READY reads 0 in every read registered after the first edge.
      - Not covered by a bench sequence
    * - C-2
      - The P3 compare was described as against the P2 key, which read
@@ -213,14 +214,14 @@ form of section 1.
      - Goals bound the change's cells and power only. ``nets_rerouted`` is
        recorded for each routing method that was run.
      - Sign-off configurations of the changed base and the next stepping,
-       runs r22 and r23
+       runs r23 to r25
    * - E3
      - The ``[frozen]`` clock-tree item fails on any added flop, and the
        plan allowed exceptions only for removed or moved items.
      - Medium
      - ``except`` names each removed cell, added flop and moved clock
        sink, with its reason. The change as made has none of them.
-     - ``frozen`` in the sign-off of the changed base, run r22
+     - ``frozen`` in the sign-off of the changed base, run r23
    * - E4
      - The plan's reason said that a receiver with a reset of its own
        could then stop sharing ``rst_n``. A response waiting at the first
@@ -242,5 +243,5 @@ form of section 1.
        including one that a shift leaves. The shift mode keeps its chains
        and its timing.
      - ``make check-scan`` and the shift mode's timing in sign-off, runs
-       r22 and r23
+       r23 and r24
 

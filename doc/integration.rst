@@ -368,7 +368,8 @@ top's arrival at the clock pin plus the block's insertion.
 The table below gives the block's clock insertion from each clock pin to its
 registers in the base revision, as the mean and the range over the
 registers, without derates (run r21, release 1.1, measured by the project's
-clock tree report on the final database and its extracted parasitics).
+clock tree report on the final database and its extracted parasitics). The
+changed base of release 1.2 keeps that tree, its wires and its sinks.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +388,14 @@ clock tree report on the final database and its extracted parasitics).
 5.3 Hold margin inside the block
 --------------------------------
 
-The block's own sign-off meets hold at FF with +6.5 ps beyond the 5 ps
-uncertainty in the base revision and with +1.8 ps beyond the 10 ps
-uncertainty in the ECO revision (run r21). A flat timing run of a top with
+The block's own sign-off meets hold at FF with +6.4 ps beyond the 5 ps
+uncertainty in the changed base (run r23) and with +0.6 ps beyond the 10 ps
+uncertainty in the ECO revision (run r24). Release 1.1 had +6.5 and +1.8 ps
+(run r21). A flat timing run of a top with
 its blocks' netlists and parasitics can read hold inside a block a few
 picoseconds worse than the block's own run, since the top's clock tree and
 its derates reach the block's registers. The ECO revision therefore has no
-margin for that beyond its uncertainty, and the base revision little. A
+margin for that beyond its uncertainty, and the changed base little. A
 top that times this block flat, or that adds clock uncertainty of its own
 at the block's registers, must check hold inside the block at FF and
 leave the block's registers out of any hold relaxation.
@@ -470,7 +472,8 @@ their power tables, so each macro draws the specification's assumed figure.
 The standard cells draw the power of the testbench's sustained workload run,
 computed on the final netlist with extracted parasitics. The table below
 gives the power of the base revision from its sign-off run in release 1.1
-(run r21); release 1.0 drew 29.5 mW in the standard cells and 42.9 mW in
+(run r21). The changed base of release 1.2 draws the same 38.97 mW (run
+r23); release 1.0 drew 29.5 mW in the standard cells and 42.9 mW in
 all (run r16). Sign-off counted 13.4 mW for the macros, against the
 specification's 13.2 mW; the difference was not traced.
 
@@ -494,15 +497,17 @@ specification's 13.2 mW; the difference was not traced.
 8. Revisions
 ============
 
-The two revisions differ only in the limits that they sign off against and
-in the cells that the ECO adds or resizes, of which there may be at most
-1,500. The ECO's sign-off configuration holds the ports, pins, pin order,
-outline, logic, clock tree and placement of the base. Fill is taken out
-and put back around the new cells, which the frozen check does not count as
-a change. Every signal net is routed again from its guide, so signal
-wires differ throughout the block; the clock nets keep their wires. After
-routing, a few cells take their twin of a faster threshold voltage, with
-the same outline and pins, to mend the last transition misses. The GDS, netlist, SPEF and Liberty views therefore differ between
+The two revisions of release 1.2 differ only in the limits that they sign
+off against and in the cells that the ECO adds or resizes, of which there
+may be at most 1,500. The ECO's sign-off configuration holds the ports,
+pins, pin order, outline, logic, clock tree and placement of the changed
+base. Fill is taken out and put back around the new cells, which the
+frozen check does not count as a change. Only the nets whose pins changed,
+and the few kept nets that the router could not rip up at their own pins,
+are routed again; every other wire, the clock nets' too, is kept. In
+release 1.1 every signal net was routed again. After routing, a few cells
+take their twin of a faster threshold voltage, with the same outline and
+pins, to mend the last transition misses. The GDS, netlist, SPEF and Liberty views therefore differ between
 the revisions, while the outline, pins and supply pins do not. The table
 below compares the two.
 
@@ -511,29 +516,36 @@ below compares the two.
    :widths: 46 27 27
 
    * - Item
-     - Base revision
+     - Changed base
      - ECO revision
    * - Stepping
      - current
      - next
+   * - Start database
+     - base of release 1.1
+     - changed base
    * - Hold uncertainty, every clock in both modes
      - 5 ps
      - 10 ps
    * - Maximum transition on signal nets
      - 120 ps
      - 90 ps
-   * - Cells added by the ECO
+   * - Cells added
+     - 7 (run r23)
+     - 553 (run r24)
+   * - Cells resized, threshold swaps among them
      - none
-     - 551 (run r21)
-   * - Cells resized by the ECO, threshold swaps among them
-     - none
-     - 22, 4 of them threshold swaps (run r21)
+     - 20, 2 of them threshold swaps (run r24)
+   * - Signal nets routed again by the stage, and rerouted as sign-off counts
+       them with the neighbours that the router moved
+     - 11 and 71 (run r23)
+     - 1,017 and 1,193 (run r24)
    * - Hold slack at FF, against the uncertainty above
-     - +6.5 ps (run r21)
-     - +1.8 ps (run r21)
+     - +6.4 ps (run r23; release 1.1 +6.5 ps)
+     - +0.6 ps (run r24; release 1.1 +1.8 ps)
    * - Sign-off verdict
-     - SIGNOFF PASS under the release bars (run r21)
-     - SIGNOFF PASS under the release bars (run r21)
+     - every check passed (run r23)
+     - SIGNOFF PASS (run r24)
 
 9. Not checked
 ==============
@@ -576,6 +588,7 @@ allow for each of them.
 * The IR drop is static, with ideal supplies at the M9 pins. Dynamic drop
   and current density were not judged. The power leaves out glitches,
   because its activity comes from a simulation without cell delays.
-* Power, IR drop and clock insertion are given for the base revision only.
-  The ECO revision keeps the clock tree and placement of the base, but its
-  figures are not in these notes.
+* Power, IR drop and clock insertion are given for the base revision of
+  release 1.1 only, which the changed base repeats within 0.01 mW and
+  0.01% (run r23). The ECO revision keeps the clock tree and placement of
+  the changed base, but its figures are not in these notes.

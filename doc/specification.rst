@@ -1103,3 +1103,13 @@ The function, the macros, the ports, the clock gates and the clock-tree
 buffers are frozen. The ECO resizes cells and adds buffers and delay cells on
 data nets only, and every cell of the base keeps its place. Fill is taken
 out around a new or resized cell and put back afterwards.
+
+From release 1.2 on, the base of both steppings is the changed base, which
+adds the core reset to the enables of the pipeline and learn gates (section
+6) by a functional ECO on release 1.1's routed base. The change adds an
+inverter, three OR gates and their buffers, removes no cell and moves
+nothing. Both the functional ECO and the next stepping's repair route only
+the nets whose pins changed and keep every other wire. The next stepping
+also routes again the kept nets whose wire the base's router split inside
+one of their own pins on the edge between two of its workers, since the
+router cannot rip such a net up (run r24).

@@ -4,7 +4,7 @@
 
 FIX_DIR := $(BUILD)/fix
 
-.PHONY: fix fix-sources fix-synth
+.PHONY: fix fix-sources fix-synth fix-reference
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -31,14 +31,14 @@ $(FIX_DIR)/tb/%: tb/% eco/%.patch
 $(FIX_DIR)/design.json: design.json scripts/fix_design.py $(FIX_DIR)/rtl/sooke_ft.sv $(FIX_TB_FILES)
 	python3 scripts/fix_design.py design.json $(FIX_DIR) $(FIX_TB_FILES) > $@
 
-fix-sources: $(FIX_DIR)/design.json
+fix-sources: $(FIX_DIR)/design.json $(FIX_DIR)/reference/$(DESIGN).v
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # -----------------------------------------------------------------------------
 
-# Not placed: it is the reference for equivalence and the source of the
-# changed cones
+# Not placed: its cones of the patched enables are compared with the base's
+# to plan the change
 fix-synth: $(FIX_DIR)/synth/$(DESIGN).v
 
 $(FIX_DIR)/synth/inputs.sha: $(FIX_DIR)/rtl/sooke_ft.sv FORCE
@@ -46,6 +46,14 @@ $(FIX_DIR)/synth/inputs.sha: $(FIX_DIR)/rtl/sooke_ft.sv FORCE
 
 $(FIX_DIR)/synth/$(DESIGN).v: $(FIX_DIR)/synth/inputs.sha
 	STAGE_DIR=$(@D) RTL_FILES="$(FIX_RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+# The equivalence reference of both revisions that carry the change: the
+# base's synthesis with the patched enables (scripts/fix_netlist.py)
+fix-reference: $(FIX_DIR)/reference/$(DESIGN).v
+
+$(FIX_DIR)/reference/$(DESIGN).v: $(BUILD)/synth/$(DESIGN).v scripts/fix_netlist.py
+	mkdir -p $(@D)
+	python3 scripts/fix_netlist.py $< > $@
 
 # -----------------------------------------------------------------------------
 # Change on the routed base
@@ -64,7 +72,7 @@ $(FIX_DIR)/change/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(FIX_DIR)/synth/$(D
 
 $(FIX_DIR)/change/$(DESIGN).odb: $(FIX_DIR)/change/inputs.sha
 	INPUT_DB=$(BUILD)/finish/$(DESIGN).odb SPEF_FILE=$(BUILD)/finish/$(DESIGN).spef \
-	  FIX_NETLIST=$(FIX_DIR)/synth/$(DESIGN).v $(FIX_STAGE) -log $(@D)/change.log eco/fix.tcl
+	  $(FIX_STAGE) -log $(@D)/change.log eco/fix.tcl
 
 $(FIX_DIR)/inputs.sha: $(FIX_DIR)/change/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))

@@ -234,6 +234,36 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,209 (base), 7,262 (ECO)
      - 49,695 (base), 50,246 (ECO)
+   * - r22
+     - b169372
+     - checks of release 1.2 run on release 1.1: the patched bench passes, the directed reset case fails on RTL and netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not reached
+     - not counted
+     - not counted
+   * - r23
+     - b169372
+     - functional ECO of the base (changed base): 7 cells added, 11 nets routed with every other wire kept; sign-off failed on equivalence against a full synthesis of the patched RTL, passed against the base's synthesis with the patched enables
+     - +3.9
+     - 0.0
+     - +6.4 (FF)
+     - 0 / 0
+     - 0
+     - 7,210
+     - 49,702
+   * - r24
+     - b169372
+     - next stepping's revision from the changed base, changed nets routed (1,017 nets, 71 of them split at worker edges), no DRT-1231
+     - +2.3
+     - 0.0
+     - +0.6 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,263
+     - 50,255
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -25,16 +25,35 @@ sooke_ft_eco,bench_latency_cycles,6
 sooke_ft_eco,bench_load_end_ns,7187
 sooke_ft_eco,bench_load_start_ns,339
 sooke_ft_eco,bench_slot_use_ppm,1.00016e+06
-sooke_ft_eco,cell_area_um2,7261.7
+sooke_ft_eco,cell_area_um2,7262.81
 sooke_ft_eco,core_area_um2,28070.6
 sooke_ft_eco,die_area_um2,29568.2
 sooke_ft_eco,eco_cells,573
 sooke_ft_eco,excepted_endpoints,0
 sooke_ft_eco,exceptions,2
-sooke_ft_eco,hold_slack_ns,0.001783
+sooke_ft_eco,hold_slack_ns,0.000593
 sooke_ft_eco,period_ns,1.0638
-sooke_ft_eco,power_mw,39.0556
-sooke_ft_eco,setup_slack_ns,0.009727
-sooke_ft_eco,synth_cells,39608
+sooke_ft_eco,power_mw,39.0682
+sooke_ft_eco,setup_slack_ns,0.002342
+sooke_ft_eco,synth_cells,39611
 sooke_ft_eco,timed_endpoints,36496
-sooke_ft_eco,wire_length_um,441641
+sooke_ft_eco,wire_length_um,443481
+sooke_ft_fix,bench_cycles,6435
+sooke_ft_fix,bench_idle_end_ns,8657
+sooke_ft_fix,bench_idle_start_ns,7593
+sooke_ft_fix,bench_latency_cycles,6
+sooke_ft_fix,bench_load_end_ns,7187
+sooke_ft_fix,bench_load_start_ns,339
+sooke_ft_fix,bench_slot_use_ppm,1.00016e+06
+sooke_ft_fix,cell_area_um2,7210.16
+sooke_ft_fix,core_area_um2,28070.6
+sooke_ft_fix,die_area_um2,29568.2
+sooke_ft_fix,excepted_endpoints,0
+sooke_ft_fix,exceptions,2
+sooke_ft_fix,hold_slack_ns,0.006432
+sooke_ft_fix,period_ns,1.0638
+sooke_ft_fix,power_mw,38.974
+sooke_ft_fix,setup_slack_ns,0.003921
+sooke_ft_fix,synth_cells,39611
+sooke_ft_fix,timed_endpoints,36496
+sooke_ft_fix,wire_length_um,443272

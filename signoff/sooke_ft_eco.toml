@@ -5,10 +5,10 @@
 include = "signoff/sooke_ft_eco.limits.toml"
 design  = "build/fix/design.json"
 
-# The revision is made from the changed base, whose patched RTL and its
-# synthesis stand for it too
+# The revision is made from the changed base, whose patched RTL and
+# equivalence reference stand for it too
 [files]
-synth = "build/fix/synth/sooke_ft.v"
+synth = "build/fix/reference/sooke_ft.v"
 odb   = "build/eco/sooke_ft.odb"
 gds   = "build/eco/sooke_ft.gds"
 

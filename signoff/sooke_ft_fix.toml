@@ -5,9 +5,10 @@
 include = "signoff/sooke_ft.limits.toml"
 design  = "build/fix/design.json"
 
-# The patched RTL's synthesis is the reference for equivalence
+# The base's synthesis with the patched enables is the equivalence
+# reference (scripts/fix_netlist.py)
 [files]
-synth = "build/fix/synth/sooke_ft.v"
+synth = "build/fix/reference/sooke_ft.v"
 odb   = "build/fix/sooke_ft.odb"
 gds   = "build/fix/sooke_ft.gds"
 

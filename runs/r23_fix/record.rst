@@ -127,4 +127,44 @@ slack.
                             1080.4   data required time
                              160.6   slack (MET)
 
-SIGNOFF_RESULT_PLACEHOLDER
+5. Sign-off
+==========
+
+``signoff run signoff/sooke_ft_fix.toml -j 6 --record`` on this database
+passed every check but one (28 passed):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 127 s
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  gatesim      24 of 24 items passed, 903 s
+   PASS  rtl          7 of 7 items passed, 860 s
+   ERROR equiv        5 of 6 items passed, 846 s
+           error registers: 27 of 8408 registers' next states are undecided:
+           arbiter.p1_index[0]_reg, arbiter.p1_index[10]_reg, ... and 22 more
+   SIGNOFF FAIL sooke_ft_fix (not signed off): 28 passed; failed: equiv
+
+The equivalence reference was then a full synthesis of the patched RTL
+(``make fix-synth``). Synthesis maps the flattened design in one pass, so
+the one changed enable moved the mapping of the hash's XOR trees as well,
+and the proof could not match the routed base's trees with the new ones.
+The reference is now the base's own synthesis with the patched enables
+(``scripts/fix_netlist.py``, ``make fix-reference``): an inverter on
+``rst_n`` and an OR gate behind each enable's old cone. A run of the
+equivalence check alone against it passed (``SIGNOFF PARTIAL``, 1 passed).
+That the reference, and so the changed base, implements the patched RTL
+rests on the ``rtl`` check, which compares the final netlist with the
+patched RTL and passed, with 32 of 27,211 compare points of the hash
+resting on 20,000 random cycles, as in release 1.1.
+
+Other figures of this run: power 38.97 mW in the workload (goal at most
+39.07), IR drop 1.02% on VDD and 1.01% on VSS, 7 cells added, 0 removed, 0
+resized, 0 changes in each frozen item, coverage 100% of lines and 99.3% of
+branches, 28 of 30 mutants caught and 19 of 20 in control logic. The
+control survivor inverts ``reset_registered`` in the new ``learn_enable``,
+which only keeps the learn gate open while idle, like release 1.1's
+survivor in the same enable.
+
+The own reset check passed on the patched RTL and on this netlist
+(``make check-reset``, ``make check-reset-netlist``), with both valids 0
+and the ``STATUS.READY`` register at its reset value after the first edge.

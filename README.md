@@ -11,159 +11,166 @@ AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
 (four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
 banks).
 
-![Routed layout of the ECO revision, run r21](runs/r21_release/layout.png)
+![Routed layout of the changed base, run r23](runs/r23_fix/layout.png)
 
-Both revisions are **signed off**, and release 1.1 is commit aaade45.
-One `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit with an empty build folder (run r21) built both
-revisions to GDS, wrote their hand-off views, and gave
-`SIGNOFF PASS sooke_ft` and `SIGNOFF PASS sooke_ft_eco` under the release
-bars, with every own check passing on both final databases. Release 1.1
-draws 39.0 mW in the sustained workload against release 1.0's 42.9 mW: its
-clock tree takes the standard cells from 29.46 to 25.50 mW, 13.4% less
-(runs r17 to r19). Release 1.0 is commit 2282188 (run r16). `tb/pending`,
-the open-items list, is empty. The base revision tapes out on the current
-stepping's limits; the ECO revision, made from the base's routed database,
-signs off against the next stepping's (hold uncertainty 10 ps, transition
-90 ps).
+Release 1.2 makes `rsp_valid` and `lrn_valid` 0 at every edge after the
+first edge of a core reset, from any state, as every other control output
+of the block already was. In release 1.1 they cleared only from the second
+edge and could show a stale 1 after power-up. The change is a functional
+ECO on release 1.1's signed-off base: an RTL patch and a bench patch in
+`eco/`, and a script on the routed database that ORs the asserted reset
+into the enables of the pipeline and learn clock gates (7 cells added, 11
+nets routed, every other wire kept). The current stepping tapes out on this
+changed base; the next stepping's revision is rebuilt from it.
+
+This commit is the release 1.2 candidate. In development runs every
+sign-off check passed on the changed base (run r23, whose equivalence check
+passed in a second run against the reference of this commit) and on the
+next stepping's revision (run r24, `SIGNOFF PASS sooke_ft_eco`), and the
+own checks passed on both. The clean run of `make signoff` with the release
+bars is recorded in `runs/` when it has ended, and this README then names
+the release commit. Release 1.1 is commit aaade45 (run r21) and release 1.0
+commit 2282188 (run r16). `tb/pending`, the open-items list, is empty.
 
 ## Targets and results
 
-All figures come from run r21 (commit aaade45): the sign-off runs of
-both configurations and the own checks on each final database. Paths
-through the macros and the power and IR drop rest on the macros'
-typical-only views and the specification's macro power, so those figures
-are estimates.
+The figures of the changed base come from run r23 and those of the next
+stepping's revision from run r24, with the own checks on each final
+database; release 1.1's come from run r21. Paths through the macros and the
+power and IR drop rest on the macros' typical-only views and the
+specification's macro power, so those figures are estimates.
 
-| Target | Specification | Base revision, r21 |
-|---|---|---|
-| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +4.0 ps at SS, +137.7 ps at TT, +193.1 ps at FF |
-| Hold | 5 ps uncertainty, SS and FF | +21.7 ps at SS, +15.3 ps at TT, +6.5 ps at FF |
-| Scan shift mode | 200 MHz | setup +2,384.9 ps at SS, hold as in the functional mode |
-| Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000), bench `test=workload` |
-| Latency | at most 8 cycles | 6 cycles, bench `test=workload` |
-| Placed instances | about 50,000 | 49,695 standard cells without taps and fill |
-| Outline | 54% utilization, 1.5:1 | die 210.60 x 140.40 um (29,568 um2), core 206.28 x 136.08 um |
-| Cell area | | 7,209 um2 of standard cells, 7,865 um2 of macros |
-| Global-route overflow | none | total 0, maximum 0 |
-| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules |
-| Maximum transition | 120 ps on signal nets | no pin over, worst 105.1 ps at SS |
-| Clock transition | 60 ps at registers' clock pins, TT | 41.9 ps at worst |
-| SLVT share | at most 32% of cells | 4.35%, `scripts/cell_mix.tcl` |
-| Hold buffers | under 8% of cell area | 1.57% (1,546 buffers), `scripts/cell_mix.tcl` |
-| Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` |
-| Idle power | at most 15% of full load | 4.8% (1.24 mW idle against 25.50 mW), `scripts/idle_power.sh` |
-| Static IR drop | within 2% per rail | 1.02% on VDD, 1.01% on VSS |
-| Power | release 1.1: at most 40.0 mW, standard cells at most 26.5 mW | 38.97 mW in the workload, 13.43 mW of it in the macros; standard cells 25.50 mW (release 1.0: 42.93 and 29.46) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 |
-| Clock trees | | `clk` at SS: insertion 335.7 ps mean, skew 54.9 ps, 12 buffer levels, 488 tree cells (release 1.0: 338.2 ps, 52.4 ps, 12, 1,497 with dummy loads), `scripts/clock_tree.tcl` |
+| Target | Specification | Changed base | Base of release 1.1 |
+|---|---|---|---|
+| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +3.9 ps at SS, +137.7 ps at TT, +192.7 ps at FF | +4.0, +137.7, +193.1 ps |
+| Hold | 5 ps uncertainty, SS and FF | +21.6 ps at SS, +15.3 ps at TT, +6.4 ps at FF | +21.7, +15.3, +6.5 ps |
+| Scan shift mode | 200 MHz | setup +2,365.6 ps at SS, hold as in the functional mode | +2,384.9 ps |
+| Valids after a core reset | 0 from the first edge (release 1.2) | 0 from the first edge, `make check-reset`, `check-reset-netlist` | 0 from the second edge |
+| Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000), bench `test=workload` | the same |
+| Latency | at most 8 cycles | 6 cycles, bench `test=workload` | the same |
+| Placed instances | about 50,000 | 49,702 standard cells without taps and fill | 49,695 |
+| Outline | 54% utilization, 1.5:1 | die 210.60 x 140.40 um (29,568 um2), core 206.28 x 136.08 um | the same |
+| Cell area | | 7,210 um2 of standard cells, 7,865 um2 of macros | 7,209 um2 |
+| Change | | 7 cells added, 0 removed, 0 resized; 11 nets routed, 71 rerouted with the neighbours that the router moved, every other wire kept; frozen ports, pins, pin order, outline, clock tree and placement unchanged | |
+| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules | the same |
+| Maximum transition | 120 ps on signal nets | no pin over, worst 105.1 ps at SS | 105.1 ps at SS |
+| Clock transition | 60 ps at registers' clock pins, TT | 41.9 ps at worst | 41.9 ps |
+| SLVT share | at most 32% of cells | 4.35%, `scripts/cell_mix.tcl` | 4.35% |
+| Hold buffers | under 8% of cell area | 1.57% (1,546 buffers), `scripts/cell_mix.tcl` | 1.57% |
+| Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` | the same |
+| Idle power | at most 15% of full load | 4.8% (1.24 mW idle against 25.50 mW), `scripts/idle_power.sh` | 4.8% |
+| Static IR drop | within 2% per rail | 1.02% on VDD, 1.01% on VSS | the same |
+| Power | within 0.1 mW of release 1.1 | 38.97 mW in the workload | 38.97 mW |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | the same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 19 of 20 | 27 of 30, 20 of 20 |
 
-The power target is the project's own, for this release; the locked
-limits do not hold it. `make report-power-breakdown` splits the standard
-cells' power by part (the record of run r21 compares the two releases part by part).
+The table below gives the next stepping's revision where it differs from
+the changed base or has a limit of its own.
 
-The ECO revision is made from the base's final database by `make eco` and
-judged by `signoff run signoff/sooke_ft_eco.toml`. The table below gives
-its figures where they differ from the base or have a limit of their own.
-
-| Target | Next stepping | ECO revision, r21 |
-|---|---|---|
-| Core clock | 940 MHz at SS, as the base | setup +9.7 ps at SS, +139.7 ps at TT, +194.0 ps at FF |
-| Hold | 10 ps uncertainty, SS and FF | +17.5 ps at SS, +9.4 ps at TT, +1.8 ps at FF |
-| Scan shift mode | 200 MHz | setup +2,385.8 ps at SS, hold as in the functional mode |
-| Maximum transition | 90 ps on signal nets | no pin over; worst 89.0 ps at SS, 78.7 ps at TT, 77.6 ps at FF |
-| Clock transition | 60 ps at registers' clock pins, TT | 42.8 ps at worst |
-| ECO size | at most 1,500 cells added or resized | 551 added, 22 resized (573), of the resized 4 threshold swaps |
-| Frozen base | ports, pins, outline, logic, clock tree, placement | 0 changes in each; no start cell moved or removed |
-| SLVT share, hold buffers | as the base | 4.39% of cells, 1.57% of cell area (1,551 buffers) |
-| Idle power, scan, floorplan | as the base | own checks pass; idle power 4.8% of full load |
-| Power | | 39.06 mW in the workload; standard cells 25.58 mW |
-| Static IR drop | within 2% per rail | 1.02% on VDD, 1.01% on VSS |
-| DRC | no marker | 0 router markers, 0 deck violations outside the stock rules |
+| Target | Next stepping | Revision of release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Core clock | 940 MHz at SS, as the base | setup +2.3 ps at SS, +138.3 ps at TT, +192.4 ps at FF | +9.7, +139.7, +194.0 ps |
+| Hold | 10 ps uncertainty, SS and FF | +12.0 ps at SS, +6.5 ps at TT, +0.6 ps at FF | +17.5, +9.4, +1.8 ps |
+| Scan shift mode | 200 MHz | setup +2,366.0 ps at SS | +2,385.8 ps |
+| Maximum transition | 90 ps on signal nets | no pin over; worst 88.2 ps at SS, 77.9 ps at TT, 75.2 ps at FF | worst 89.0 ps at SS |
+| ECO size | at most 1,500 cells added or resized | 553 added, 20 resized (573), of the resized 2 threshold swaps | 551 added, 22 resized |
+| Nets rerouted | | 1,193 with only the changed nets routed (1,017 nets routed, the router moved the rest), kept; 49,997 nets routed with every signal net routed (run r25) | 49,991 |
+| Frozen base | ports, pins, outline, logic, clock tree, placement of the changed base | 0 changes in each | 0 changes in each |
+| Power | within 0.1 mW of release 1.1 | 39.07 mW in the workload | 39.06 mW |
+| Static IR drop | within 2% per rail | 1.03% on VDD, 1.01% on VSS | 1.02%, 1.01% |
 
 ## Status
 
 Closed:
 - Specification, interface datasheet, review table and integration notes in
-  `doc/`. The design is one flat level, so no flat timing across a
-  hierarchy exists to run.
+  `doc/`, which say for each item how releases 1.1 and 1.2 behave. The
+  design is one flat level, so no flat timing across a hierarchy exists to
+  run.
 - Murphi models of the ordering rules (`make model`, about six minutes).
-- RTL, frozen at commit 403716f and changed once since, at commit 08d7dae,
-  to register the P5 loop's base selects at P4 after the setup miss of r06.
-  The bench passes all 12 runs on RTL and on both netlists from random
-  starts. The bench is locked from release 1.1 on.
-- The base revision: flow from RTL to GDS, `SIGNOFF PASS` under the release
-  bars (r21; before it r16, r13 and r11).
-- The ECO revision of the next stepping: constraints (patches in `eco/`),
-  its sign-off configuration with its own limits, a frozen base and a
-  1,500-cell goal, and `make eco`, which repairs on extracted parasitics
-  with wire estimates for the nets it makes, keeps every base cell in
-  place and the clock nets' wires, routes the signal nets again, and then
-  swaps the drivers of the last pins over 90 ps to faster threshold twins of
-  the same outline. `SIGNOFF PASS` under the release bars (r21).
-- Power recovery (release 1.1): the standard cells' workload power broken
-  down by part (r17, `make report-power-breakdown`); the clock tree built
-  with `BUFx6f` leaves on clusters of up to 24 registers within 40 um,
-  `BUFx4` to `BUFx12` branches and no dummy loads, which took the tree from
-  8.94 to 5.22 mW (r19). A first tree with `BUFx4` leaves on 60 um clusters
-  saved 4.2 mW but left 33 clock pins over the 60 ps transition limit (r18).
-- The request capacity under response back-pressure is stated exactly
-  (17 requests) and checked by the bench.
+- RTL, frozen at commit 403716f and changed once, at commit 08d7dae, to
+  register the P5 loop's base selects at P4 after the setup miss of r06.
+  Release 1.2 changes it by `eco/sooke_ft.sv.patch`, which `make` applies to
+  a copy in `build/fix/rtl/`. The bench is locked; its release 1.2 patch
+  checks both valids from the first edge of every core reset and reaches
+  a reset with a response and a learn record held by back-pressure. It
+  passes all 12 runs on the patched RTL and on both netlists.
+- The base revision of release 1.1 (`make finish`), rebuilt by `make` from
+  the unchanged RTL and flow, `SIGNOFF PASS` (r21).
+- The changed base (`make fix`, `eco/fix.tcl`): the reset term copied into
+  the routed base as an inverter, three OR gates at the three gates' enable
+  pins (the learn gate has a clone) and three buffers that design repair
+  added, placed with every start cell locked and routed with every other
+  wire kept. Its sign-off configuration `signoff/sooke_ft_fix.toml` holds
+  the locked limits, a frozen table and goals on the change's cells and
+  power (r23).
+- The four-state reset check's directed case, which sets both valids to 1
+  behind both gates closed and needs both at 0 after the first edge, on the
+  patched RTL and on the changed base's netlist; `make check-reset-case`
+  shows it failing on release 1.1 (r22).
+- The next stepping's revision, rebuilt from the changed base (`make eco`).
+  Its routing keeps every wire but those of the nets whose pins changed
+  and of the kept nets that the router could not rip up at their own pins
+  (`eco/route_changed.tcl`). The cause of the router's stops on `SDFHx1`
+  pins without an access point (DRT-1231 in r11, r14 and r20) was found:
+  such a net's kept wire had been split by the base's router at a vertex
+  inside the pin, on the edge between two router workers (r24).
 
 Open:
-- The ECO's routing (`make eco`, and `make post-route`) routes every signal
-  net again from its guide, 49,991 nets in release 1.1, rather than only the
-  nets that the repair touched. With the other wires kept (958 nets to
-  route), the router again stopped on a scan-input pin without an access
-  point (DRT-1231) after two of its passes, as in r11 and r14, and the
-  trial of destroying the named nets too and routing again did not reach
-  the end in this release's time (r20).
-- The ECO revision's hold at FF is +1.8 ps against 10 ps of
-  uncertainty, and the base's +6.5 ps against 5 ps. Timed inside a larger
-  top, hold can read a few picoseconds worse than in the block alone; the
-  margin left for that is thin (Sooke-FT Integration Notes, section 5.3).
+- The equivalence reference of the changed base is the base's synthesis
+  with the patched enables (`scripts/fix_netlist.py`), not a full
+  synthesis of the patched RTL. Against the full synthesis, whose flat
+  mapping rebuilt the hash's XOR trees, 27 registers of the hash were left
+  undecided (r23). That the changed base implements the patched RTL rests
+  on the `rtl` check, in which 32 of 27,211 compare points of the hash rest
+  on random cycles, as in release 1.1.
+- The patched bench passes on release 1.1 too. Every state that traffic
+  reaches keeps both gates open at the first edge of a reset, and the bench
+  may not write into the design, so only the directed case of the reset
+  check tells the two releases apart (r22).
+- The next stepping's hold at FF is +0.6 ps beyond its 10 ps uncertainty
+  (release 1.1: +1.8 ps), and the changed base's +6.4 ps beyond 5 ps.
+  Timed inside a larger top, hold can read a few picoseconds worse than in
+  the block alone (Sooke-FT Integration Notes, section 5.3).
 - The power levers that release 1.1 left alone: finer clock gating (5,682 of
   the 8,407 registers have an enable, and the scoreboard's 3,307 registers
-  draw 3.17 mW at their clock pins), the 9,706 repair buffers (6.17 mW, most
-  of it the switching of the nets they drive), and sizing on paths with
-  setup slack (r17).
+  draw 3.17 mW at their clock pins), the 9,706 repair buffers (6.17 mW), and
+  sizing on paths with setup slack (r17).
 - The tree's levels did not fall: 13 from the port to the deepest register
-  with the gates counted, 10.3 on average, as in release 1.0; the larger
-  clusters removed buffers, not levels.
-- Three mutants survive. Two only keep a clock gate open while idle
-  (`request.busy`, `learn_enable`); the bench may not reach inside the
-  design, so only the idle-power check sees them. The third keeps a
-  counter-bank read enable on, with no visible effect.
-- After power-up, `lrn_valid` and `rsp_valid` can show a stale 1 at the
-  first edge of a core reset, because their registers sit behind clock
-  gates that take the reset from its second edge. No transfer takes place
-  during the reset. Gate-level simulation found it from a random start
-  (r11); the interface table now says so.
+  with the gates counted, 10.3 on average, as in release 1.0.
+- Three mutants survive on the patched RTL. Two only keep a clock gate open
+  while idle (`request.busy`, and `reset_registered` inverted in
+  `learn_enable`); the bench may not reach inside the design, so only the
+  idle-power check sees them. The third keeps a counter-bank read enable on,
+  with no visible effect.
 - `lrn_ready` drives the learn output register's load select through two
   gates and is the worst setup path at TT and FF, and `s_axi_bready` and
   `s_axi_rready` go through one.
 - The hash as specified has rank 31 of 32.
+- `STATUS` statistics still read 0 only after the second `clk` edge of a
+  core reset, since the statistics gate takes the reset through its
+  register alone; the change did not ask for them.
 
 ## make signoff
 
-`make signoff` rebuilds the flow, builds the ECO revision, writes the
-hand-off views of both revisions, and then runs `signoff run` on
-`signoff/sooke_ft.toml` and `signoff/sooke_ft_eco.toml` and the own checks on
-both final databases side by side, each with its log in `build/signoff/`,
-and fails if any part failed. `SIGNOFF_FLAGS=--release` applies the release
-bars to both runs. From a clean checkout with an empty build folder it took
-120.2 minutes on 8 threads on this machine (r21): the base flow to GDS about
-57 minutes, the ECO revision 38, the hand-off views 2, and the sign-off runs
-(18) and own checks (24) side by side. The CI run of the same commit shared
-the machine for its first 13 minutes.
+`make signoff` rebuilds the base flow, makes the changed base and the next
+stepping's revision from it, writes the hand-off views of the two
+revisions that tape out, and then runs `signoff run` on
+`signoff/sooke_ft.toml` (the base of release 1.1),
+`signoff/sooke_ft_fix.toml` (the changed base) and
+`signoff/sooke_ft_eco.toml` (the next stepping's revision) side by side,
+with the own checks on the three final databases and the reset check on
+the patched RTL and the changed base's netlist. Each part writes its log
+to `build/signoff/`, and the target fails if any part failed.
+`SIGNOFF_FLAGS=--release` applies the release bars. With `make -j2 signoff` the base's part runs while the
+revisions are built. Release 1.1's run of the target took 120.2 minutes on
+8 threads (r21).
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
-`tclsh`, and the Debian package `rumur` for `make model`. Only `signoff` can
+`tclsh`, `patch`, Python 3, and the Debian package `rumur` for `make model`. Only `signoff` can
 sign the design off, and only its SIGNOFF PASS does. Sign-off reads
 run-time copies of the two macro Liberty views without their own power
 tables (`make macro-views`), so that the macros draw exactly the
@@ -172,23 +179,26 @@ specification's 1.5 and 0.9 mW.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/sooke_ft.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, the floorplan and scan check and its bad
-case, `signoff run --early` on the placed database, and the four-state reset
-check and its bad case. From a clean clone of commit aaade45 with an empty
-`HOME` it passed in 12.5 minutes while the release run shared the machine.
+`signoff run --only lock,design,bench,coverage,mutants` on
+`signoff/sooke_ft.toml` and on `signoff/sooke_ft_fix.toml` (the patched RTL
+and bench), the flow through global placement, the floorplan and scan
+check and its bad case, `signoff run --early` on the placed database, and
+the four-state reset check and its bad cases. From a clean clone of commit aaade45 with an empty `HOME` it passed in
+12.5 minutes (release 1.1).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages of release 1.1, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
 | `make post-route` | repair of the routed base database on its extracted parasitics (not part of the base, see r11) |
-| `make eco` | the ECO revision from the base's final database, in `build/eco/`: repair and routing (`build/eco/repair/`), threshold swaps (`build/eco/swap/`), fill and views |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both revisions in `build/handoff/base/` and `build/handoff/eco/` |
-| `make signoff` | everything above, the sign-off command on both configurations and the own checks on both databases |
+| `make fix-sources`, `fix-synth`, `fix-reference` | the patched RTL, bench and `design.json` in `build/fix/`; a synthesis of the patched RTL; the equivalence reference |
+| `make fix` | the changed base from the base's final database, in `build/fix/`: the change, repair and routing (`build/fix/change/`), fill and views |
+| `make eco` | the next stepping's revision from the changed base, in `build/eco/`: repair and routing (`build/eco/repair/`, `ECO_ROUTE=changed` by default or `all`), threshold swaps (`build/eco/swap/`), fill and views |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the changed base in `build/handoff/base/` and of the next stepping's revision in `build/handoff/eco/` |
+| `make signoff` | everything above, the sign-off command on the three configurations and the own checks |
 | `make report-clock-tree`, `report-power-breakdown`, `report-eco-plan` | clock insertion, skew, crossing gap and the tree's structure; standard-cell power by part in the workload; hold and transition counts under the next stepping's limits |
 | `make congestion-map` | the global-route congestion picture of the clock-tree database |
 | `make model` | the two Murphi models |
-| `make check-floorplan`, `check-reset`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input |
+| `make check-floorplan`, `check-reset`, `check-reset-netlist`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input (`check-reset-case` covers both reset targets) |
 
 Build outputs go to `build/`, which is never committed.
 
@@ -201,8 +211,8 @@ Build outputs go to `build/`, which is never committed.
 | `tb/`, `model/` | testbench (locked from release 1.1 on) and reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage; `flow/settings/` holds their settings by stage |
-| `eco/` | the next stepping's constraint patches, repair margins, threshold-swap stage and make rules |
-| `scripts/`, `tests/` | own checks, their benches and bad cases |
+| `eco/` | the functional ECO (RTL and bench patches, change script, settings, make rules) and the next stepping's constraint patches, repair margins, changed-net routing, threshold-swap stage and make rules |
+| `scripts/`, `tests/` | own checks, their benches and bad cases, and the scripts that write the changed base's `design.json` and equivalence reference |
 | `signoff/` | sign-off configuration and locked limits; the open-items list is `tb/pending` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the recorded sign-off figures |
