@@ -544,8 +544,8 @@ below compares the two.
      - +6.4 ps (run r23; release 1.1 +6.5 ps)
      - +0.6 ps (run r24; release 1.1 +1.8 ps)
    * - Sign-off verdict
-     - every check passed (run r23)
-     - SIGNOFF PASS (run r24)
+     - SIGNOFF PASS under the release bars (run r26)
+     - SIGNOFF PASS under the release bars (run r26)
 
 9. Not checked
 ==============

@@ -912,7 +912,8 @@ therefore waits, and runs once the table clear has ended.
 
 The four statistics count the events of section 4.4. Each is a 32-bit
 counter that wraps, is cleared only by a core reset, and reads 0 after the
-second ``clk`` edge of a core reset (section 8.2). They are counted in the ``clk`` domain. A read returns the
+second ``clk`` edge of a core reset (section 8.2). They are counted in the
+``clk`` domain. A read returns the
 exact count when no request has been accepted or answered in the 8 ``clk``
 cycles before its address transfers. During traffic the value read may lag
 by those cycles.
@@ -1035,9 +1036,10 @@ closed, as the request port does on the free clock. The statistics gate
 takes ``rst_n`` through the register alone, so the statistics load their
 reset value from the second edge. In release 1.1 the pipeline and learn
 gates also took it through the register alone, and a gate could then be
-closed at the first edge when nothing was in flight behind it. All pipeline, scoreboard and
-queue flops reset together, and none takes its reset value from an earlier
-stage, so one edge clears every operation in flight. The memories are
+closed at the first edge when nothing was in flight behind it. All
+pipeline, scoreboard and queue flops reset together, and none takes its
+reset value from an earlier stage, so one edge clears every operation in
+flight. The memories are
 rewritten by the table clear afterwards. The command handshake needs the
 other side to sample the reset at one of its own edges. Four ``clk`` edges
 always contain two ``axi_clk`` edges, and two ``axi_clk`` edges always

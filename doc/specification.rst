@@ -580,9 +580,10 @@ The ``clk`` tree has one root near the centre of the north edge. Clock gates
 sit high in the tree, one for each of these groups: the pipeline and
 scoreboard, the learn unit and the statistics on ``clk``, and the AXI register
 block on ``axi_clk``. The P0 skid register, the aging scanner and the table
-access unit run on the free ``clk``. A gate is clocked about 300 ps before the
-registers below it, so its enable takes only register outputs. The pipeline
-gate opens for the registered reset, a clear in progress, a request in the
+access unit run on the free ``clk``. A gate is clocked about 260 ps before the
+registers below it at SS, so its enable takes register outputs, and from
+release 1.2 on also ``rst_n`` by a short path from its pin (section 6). The
+pipeline gate opens for the reset, a clear in progress, a request in the
 P0 head register or a stalled port, a live scoreboard entry, and a waiting
 aging step or indirect command, so a request's valid opens it one cycle
 after the request is taken. With requests idle for 1,000 cycles the gates hold

@@ -264,6 +264,26 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,263
      - 50,255
+   * - r25
+     - b169372
+     - trial: next stepping's revision from the changed base with every signal net routed (49,997 nets), SIGNOFF PASS with 38,597 nets rerouted; not kept
+     - +5.8
+     - 0.0
+     - +1.8 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,263
+     - 50,255
+   * - r26
+     - bc284ec
+     - release 1.2: clean ``make -j2 signoff`` with the release bars, base, changed base and next stepping SIGNOFF PASS
+     - +4.0 (base), +3.9 (changed base), +2.3 (ECO)
+     - 0.0
+     - +6.5 (base, FF), +6.4 (changed base, FF), +0.6 (ECO, FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,209 (base), 7,210 (changed base), 7,263 (ECO)
+     - 49,695 (base), 49,702 (changed base), 50,255 (ECO)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

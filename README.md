@@ -11,7 +11,7 @@ AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
 (four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
 banks).
 
-![Routed layout of the changed base, run r23](runs/r23_fix/layout.png)
+![Routed layout of the changed base, run r26](runs/r26_release/layout.png)
 
 Release 1.2 makes `rsp_valid` and `lrn_valid` 0 at every edge after the
 first edge of a core reset, from any state, as every other control output
@@ -23,20 +23,23 @@ into the enables of the pipeline and learn clock gates (7 cells added, 11
 nets routed, every other wire kept). The current stepping tapes out on this
 changed base; the next stepping's revision is rebuilt from it.
 
-This commit is the release 1.2 candidate. In development runs every
-sign-off check passed on the changed base (run r23, whose equivalence check
-passed in a second run against the reference of this commit) and on the
-next stepping's revision (run r24, `SIGNOFF PASS sooke_ft_eco`), and the
-own checks passed on both. The clean run of `make signoff` with the release
-bars is recorded in `runs/` when it has ended, and this README then names
-the release commit. Release 1.1 is commit aaade45 (run r21) and release 1.0
-commit 2282188 (run r16). `tb/pending`, the open-items list, is empty.
+Both revisions that tape out are **signed off**, and release 1.2 is
+commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit with an empty build folder (run r26)
+built the base of release 1.1, the changed base and the next stepping's
+revision, wrote the hand-off views of the two revisions, and gave
+`SIGNOFF PASS` on `sooke_ft`, `sooke_ft_fix` and `sooke_ft_eco` under the
+release bars, with every own check passing on the three final databases and
+the reset check passing on the patched RTL and the changed base's netlist.
+Release 1.1 is commit aaade45 (run r21) and release 1.0 commit 2282188 (run
+r16). `tb/pending`, the open-items list, is empty.
 
 ## Targets and results
 
-The figures of the changed base come from run r23 and those of the next
-stepping's revision from run r24, with the own checks on each final
-database; release 1.1's come from run r21. Paths through the macros and the
+All figures of release 1.2 come from run r26 (commit bc284ec), which
+repeated the development runs r23 and r24 figure for figure: the sign-off
+runs of the three configurations and the own checks on each final
+database. Release 1.1's come from run r21. Paths through the macros and the
 power and IR drop rest on the macros' typical-only views and the
 specification's macro power, so those figures are estimates.
 
@@ -55,6 +58,7 @@ specification's macro power, so those figures are estimates.
 | DRC | no marker | 0 router markers, 0 deck violations outside the stock rules | the same |
 | Maximum transition | 120 ps on signal nets | no pin over, worst 105.1 ps at SS | 105.1 ps at SS |
 | Clock transition | 60 ps at registers' clock pins, TT | 41.9 ps at worst | 41.9 ps |
+| Clock tree | | `clk` at SS: insertion 335.7 ps mean, skew 54.7 ps, 12 buffer levels, 488 tree cells, `scripts/clock_tree.tcl` | 335.7 ps, 54.9 ps, 12, 488 |
 | SLVT share | at most 32% of cells | 4.35%, `scripts/cell_mix.tcl` | 4.35% |
 | Hold buffers | under 8% of cell area | 1.57% (1,546 buffers), `scripts/cell_mix.tcl` | 1.57% |
 | Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` | the same |
@@ -74,7 +78,7 @@ the changed base or has a limit of its own.
 | Scan shift mode | 200 MHz | setup +2,366.0 ps at SS | +2,385.8 ps |
 | Maximum transition | 90 ps on signal nets | no pin over; worst 88.2 ps at SS, 77.9 ps at TT, 75.2 ps at FF | worst 89.0 ps at SS |
 | ECO size | at most 1,500 cells added or resized | 553 added, 20 resized (573), of the resized 2 threshold swaps | 551 added, 22 resized |
-| Nets rerouted | | 1,193 with only the changed nets routed (1,017 nets routed, the router moved the rest), kept; 49,997 nets routed with every signal net routed (run r25) | 49,991 |
+| Nets rerouted | | 1,193 with only the changed nets routed (1,017 nets routed, the router moved the rest), kept; 38,597 (49,997 nets routed) when every signal net is routed, which also signs off (run r25) | 49,991 |
 | Frozen base | ports, pins, outline, logic, clock tree, placement of the changed base | 0 changes in each | 0 changes in each |
 | Power | within 0.1 mW of release 1.1 | 39.07 mW in the workload | 39.06 mW |
 | Static IR drop | within 2% per rail | 1.03% on VDD, 1.01% on VSS | 1.02%, 1.01% |
@@ -95,14 +99,15 @@ Closed:
   a reset with a response and a learn record held by back-pressure. It
   passes all 12 runs on the patched RTL and on both netlists.
 - The base revision of release 1.1 (`make finish`), rebuilt by `make` from
-  the unchanged RTL and flow, `SIGNOFF PASS` (r21).
+  the unchanged RTL and flow, `SIGNOFF PASS` under the release bars with
+  every recorded figure repeated (r26, as r21).
 - The changed base (`make fix`, `eco/fix.tcl`): the reset term copied into
   the routed base as an inverter, three OR gates at the three gates' enable
   pins (the learn gate has a clone) and three buffers that design repair
   added, placed with every start cell locked and routed with every other
   wire kept. Its sign-off configuration `signoff/sooke_ft_fix.toml` holds
   the locked limits, a frozen table and goals on the change's cells and
-  power (r23).
+  power. `SIGNOFF PASS` under the release bars (r26; development run r23).
 - The four-state reset check's directed case, which sets both valids to 1
   behind both gates closed and needs both at 0 after the first edge, on the
   patched RTL and on the changed base's netlist; `make check-reset-case`
@@ -114,6 +119,10 @@ Closed:
   pins without an access point (DRT-1231 in r11, r14 and r20) was found:
   such a net's kept wire had been split by the base's router at a vertex
   inside the pin, on the edge between two router workers (r24).
+  `SIGNOFF PASS` under the release bars with 1,193 nets rerouted, against
+  49,991 in release 1.1 (r26). Routed the present way, every signal net
+  again, the same revision also signs off, with 38,597 nets rerouted and
+  one cell more (r25), so the changed-net routing is kept.
 
 Open:
 - The equivalence reference of the changed base is the base's synthesis
@@ -129,6 +138,8 @@ Open:
   check tells the two releases apart (r22).
 - The next stepping's hold at FF is +0.6 ps beyond its 10 ps uncertainty
   (release 1.1: +1.8 ps), and the changed base's +6.4 ps beyond 5 ps.
+  Routing every signal net again gives +1.8 ps (r25) but changes 38,597
+  nets, so the smaller change was kept and the thinner margin stands.
   Timed inside a larger top, hold can read a few picoseconds worse than in
   the block alone (Sooke-FT Integration Notes, section 5.3).
 - The power levers that release 1.1 left alone: finer clock gating (5,682 of
@@ -162,8 +173,11 @@ with the own checks on the three final databases and the reset check on
 the patched RTL and the changed base's netlist. Each part writes its log
 to `build/signoff/`, and the target fails if any part failed.
 `SIGNOFF_FLAGS=--release` applies the release bars. With `make -j2 signoff` the base's part runs while the
-revisions are built. Release 1.1's run of the target took 120.2 minutes on
-8 threads (r21).
+revisions are built. From a clean checkout with an empty build folder it
+took 120.4 minutes on 8 threads on this machine (r26): the base to GDS 52
+minutes, the changed base 20, the next stepping's revision 23 and the
+sign-off of both revisions with their own checks 21, while the base's
+sign-off ran beside the revisions' build.
 
 ## Tools
 
@@ -183,8 +197,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff/sooke_ft.toml` and on `signoff/sooke_ft_fix.toml` (the patched RTL
 and bench), the flow through global placement, the floorplan and scan
 check and its bad case, `signoff run --early` on the placed database, and
-the four-state reset check and its bad cases. From a clean clone of commit aaade45 with an empty `HOME` it passed in
-12.5 minutes (release 1.1).
+the four-state reset check and its bad cases. From a clean clone of commit bc284ec with an empty `HOME` it passed in
+16.2 minutes, while the release 1.2 run shared the machine.
 
 | Target | What it builds or checks |
 |---|---|
