@@ -27,6 +27,7 @@ all: finish
 -include scripts/checks.mk
 -include eco/fix.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 # -----------------------------------------------------------------------------
 # Input stamps
@@ -42,10 +43,15 @@ endef
 
 # Each stage takes the kit's settings and its own group, so that a change
 # reruns only the stages that read it
-KIT_SETTINGS := flow/settings/kit.tcl
+# A variant (grade/grade.mk) reads its own settings folder over the base's
+# (flow/settings.tcl), and may name its own clock tree script
+VARIANT_SETTINGS ?=
+CTS_SCRIPT       ?= flow/cts.tcl
+export VARIANT_SETTINGS
+settings      = $(foreach group,$(1),flow/settings/$(group).tcl $(wildcard $(VARIANT_SETTINGS)/$(group).tcl))
+KIT_SETTINGS := flow/settings.tcl $(call settings,kit)
 OPEN_INPUTS  := flow/open.tcl $(KIT_SETTINGS) $(SDC_FILE)
-settings      = $(patsubst %,flow/settings/%.tcl,$(1))
-SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
+SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) VARIANT_SETTINGS=$(VARIANT_SETTINGS)
 RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit \
                -log $(@D)/$(notdir $(@D)).log
 
@@ -69,7 +75,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/cts.tcl $(OPEN_INPUTS) $(call settings,clock repair),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< $(CTS_SCRIPT) $(OPEN_INPUTS) $(call settings,clock repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
@@ -111,7 +117,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	INPUT_DB=$(BUILD)/global/$(DESIGN).odb $(RUN_STAGE) flow/place.tcl
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
-	INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/cts.tcl
+	INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) $(CTS_SCRIPT)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/route.tcl

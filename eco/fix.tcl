@@ -4,7 +4,7 @@
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow open.tcl]
-source $flow_dir/settings/repair.tcl
+load_settings repair
 source [file join [file dirname [info script]] fix_settings.tcl]
 set block [ord::get_db_block]
 set db    [ord::get_db]

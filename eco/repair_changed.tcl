@@ -7,8 +7,7 @@
 # wires kept (eco/route_changed.tcl)
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow open.tcl]
-source $flow_dir/settings/repair.tcl
-source $flow_dir/settings/post_route.tcl
+load_settings repair post_route
 source [file join [file dirname [info script]] route_changed.tcl]
 
 # A revision's own margins, read over the base's

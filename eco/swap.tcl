@@ -10,8 +10,7 @@
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow open.tcl]
-source $flow_dir/settings/repair.tcl
-source $flow_dir/settings/post_route.tcl
+load_settings repair post_route
 if {[info exists ::env(REPAIR_SETTINGS)]} {
   source $::env(REPAIR_SETTINGS)
 }

@@ -3,8 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/clock.tcl
-source $flow_dir/settings/repair.tcl
+load_settings clock repair
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -4,7 +4,7 @@
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/finish.tcl
+load_settings finish
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/floorplan.tcl
+load_settings floorplan
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

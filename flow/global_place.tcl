@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/place.tcl
+load_settings place
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

@@ -3,7 +3,8 @@
 # =============================================================================
 
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings/kit.tcl
+source $flow_dir/settings.tcl
+load_settings kit
 set out $::env(STAGE_DIR)
 set_thread_count $::env(NUM_THREADS)
 

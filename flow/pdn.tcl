@@ -3,8 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/pdn.tcl
+load_settings floorplan pdn
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------

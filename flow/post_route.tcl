@@ -4,8 +4,7 @@
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-source $flow_dir/settings/repair.tcl
-source $flow_dir/settings/post_route.tcl
+load_settings repair post_route
 
 # A revision's own margins, read over the base's
 if {[info exists ::env(REPAIR_SETTINGS)]} {

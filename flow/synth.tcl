@@ -4,8 +4,8 @@
 
 yosys -import
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings/kit.tcl
-source $flow_dir/settings/synth.tcl
+source $flow_dir/settings.tcl
+load_settings kit synth
 set out $::env(STAGE_DIR)
 
 # -----------------------------------------------------------------------------
