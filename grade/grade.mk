@@ -46,6 +46,25 @@ $(GRADE_DIR)/constraints/shift.sdc: $(ECO_DIR)/constraints/shift.sdc
 	cp $< $@
 
 # -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+# The base's stages in a make of their own on the grade's build folder, with
+# the grade's RTL, constraints, settings folder and clock tree script. Post-
+# route repair runs on the routed database, and finish takes its result.
+GRADE_STAGES := synth floorplan pdn global-place place cts route post-route finish
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+                SDC_FILE=$(GRADE_DIR)/constraints/func.sdc VARIANT_SETTINGS=grade/settings \
+                CLOCK_TREE_SCRIPT=grade/clock_tree.tcl FINISH_FROM=post_route
+
+.PHONY: grade $(addprefix grade-,$(GRADE_STAGES))
+
+grade: grade-finish
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-sources
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# -----------------------------------------------------------------------------
 # Baseline
 # -----------------------------------------------------------------------------
 

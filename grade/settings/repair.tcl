@@ -1,0 +1,10 @@
+# =============================================================================
+# repair.tcl  Repair margins of the speed grade
+# =============================================================================
+
+# Transitions are repaired to about 76 ps against the 90 ps limit, the
+# margin that left the base 36 ps under its limit after routing. Hold is
+# repaired 4 ps beyond the 10 ps uncertainty.
+set slew_margin       15
+set setup_margin      0
+set hold_margin       4
