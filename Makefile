@@ -45,15 +45,23 @@ endef
 # reruns only the stages that read it
 # A variant (grade/grade.mk) reads its own settings folder over the base's
 # (flow/settings.tcl), and may name its own clock tree script
-VARIANT_SETTINGS ?=
-CTS_SCRIPT       ?= flow/cts.tcl
-export VARIANT_SETTINGS
+VARIANT_SETTINGS  ?=
+CLOCK_TREE_SCRIPT ?=
+FINISH_FROM       ?= route
+export VARIANT_SETTINGS CLOCK_TREE_SCRIPT
 settings      = $(foreach group,$(1),flow/settings/$(group).tcl $(wildcard $(VARIANT_SETTINGS)/$(group).tcl))
 KIT_SETTINGS := flow/settings.tcl $(call settings,kit)
 OPEN_INPUTS  := flow/open.tcl $(KIT_SETTINGS) $(SDC_FILE)
 SETTINGS    := FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE) VARIANT_SETTINGS=$(VARIANT_SETTINGS)
 RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit \
                -log $(@D)/$(notdir $(@D)).log
+
+# Every session that routes holds the routing lock for its whole life
+ROUTE_LOCK     ?= $(BUILD)/route.lock
+export ROUTE_LOCK
+ROUTE_SESSION   = scripts/route_session.sh $(patsubst $(BUILD)/%,%,$(@D))
+ROUTE_STAGE     = STAGE_DIR=$(@D) $(ROUTE_SESSION) $(OPENROAD) -no_init -no_splash -exit \
+                  -log $(@D)/$(notdir $(@D)).log
 
 # From the clock tree on, every stage times SS and FF together
 CORNERS     := SS FF
@@ -75,7 +83,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/place.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$< $(CTS_SCRIPT) $(OPEN_INPUTS) $(call settings,clock repair),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/cts.tcl $(CLOCK_TREE_SCRIPT) $(OPEN_INPUTS) $(call settings,clock repair),$(SETTINGS) CORNERS=$(CORNERS) CLOCK_TREE_SCRIPT=$(CLOCK_TREE_SCRIPT))
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
@@ -84,7 +92,7 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/extract.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
 
-$(BUILD)/finish/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/finish/inputs.sha: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
 # -----------------------------------------------------------------------------
@@ -117,10 +125,10 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	INPUT_DB=$(BUILD)/global/$(DESIGN).odb $(RUN_STAGE) flow/place.tcl
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
-	INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) $(CTS_SCRIPT)
+	INPUT_DB=$(BUILD)/place/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/cts.tcl
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
-	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/route.tcl
+	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb $(BACK_END) $(ROUTE_STAGE) flow/route.tcl
 
 # Repair of the routed database on its extracted parasitics, with unchanged
 # cells locked. The base closed at the route stage, so finish takes the
@@ -128,11 +136,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef STAGE_DIR=$(@D) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/extract.log flow/extract.tcl
-	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(RUN_STAGE) flow/post_route.tcl
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(ROUTE_STAGE) flow/post_route.tcl
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
-	INPUT_DB=$(BUILD)/route/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
+	INPUT_DB=$(BUILD)/$(FINISH_FROM)/$(DESIGN).odb $(BACK_END) $(RUN_STAGE) flow/finish.tcl
 
 # The global-route congestion picture, from the clock-tree database
 congestion-map: $(BUILD)/congestion/congestion.png
@@ -167,6 +175,7 @@ endef
 # views stand in handoff/base as the base's did in release 1.1
 $(eval $(call handoff_views,base,$(FIX_DIR),$(SDC_FILE)))
 $(eval $(call handoff_views,eco,$(ECO_DIR),$(ECO_DIR)/constraints/func.sdc))
+$(eval $(call handoff_views,grade,$(GRADE_DIR)/finish,$(GRADE_DIR)/constraints/func.sdc))
 
 HANDOFF_FILES := $(foreach revision,base eco, \
                    $(addprefix $(BUILD)/handoff/$(revision)/$(DESIGN),.gds .v .spef .sdc .lef _SS.lib _FF.lib))
@@ -244,7 +253,8 @@ OWN_CHECKS     = { for check in $(DB_CHECKS); do \
                      $(CHECK_MAKE) $$check $(2) || echo "$$check-$(1)" >> $(BUILD)/signoff/checks_$(1).failed; \
                    done; } > $(BUILD)/signoff/own_checks_$(1).log 2>&1
 SIGNOFF_LOGS   = $(addprefix $(BUILD)/signoff/,own_checks_base.log own_checks_fix.log own_checks_eco.log \
-                   own_checks_reset.log $(DESIGN).log $(DESIGN)_fix.log $(DESIGN)_eco.log)
+                   own_checks_reset.log own_checks_grade.log $(DESIGN).log $(DESIGN)_fix.log $(DESIGN)_eco.log \
+                   $(DESIGN)_1000.log)
 
 .PHONY: signoff-base signoff-revisions
 
@@ -266,11 +276,11 @@ signoff-revisions: fix eco handoff macro-views fix-sources
 	} > $(BUILD)/signoff/own_checks_reset.log 2>&1; \
 	wait
 
-signoff: signoff-base signoff-revisions
+signoff: signoff-base signoff-revisions signoff-grade
 	@cat $(SIGNOFF_LOGS); \
 	failed=$$(cat $(BUILD)/signoff/*.failed 2>/dev/null | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
-	echo "signoff: the three configurations ran, the own checks passed and the command did not fail"
+	echo "signoff: the four configurations ran, the own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -71,8 +71,9 @@ $(ECO_DIR)/repair/inputs.sha: $(ECO_BASE) $(ECO_SDC) FORCE
 	$(call stamp,$< $(ECO_BASE_SPEF) $(ECO_SDC) eco/repair.tcl flow/post_route.tcl $(ECO_REPAIR) $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS) ECO_ROUTE=$(ECO_ROUTE))
 
 $(ECO_DIR)/repair/$(DESIGN).odb: $(ECO_DIR)/repair/inputs.sha
-	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl $(ECO_STAGE) -log $(@D)/repair.log \
-	  $(firstword $(ECO_REPAIR))
+	INPUT_DB=$(ECO_BASE) SPEF_FILE=$(ECO_BASE_SPEF) REPAIR_SETTINGS=eco/repair.tcl CORNERS="$(CORNERS)" \
+	  SDC_FILE=$(ECO_DIR)/constraints/func.sdc STAGE_DIR=$(@D) $(ROUTE_SESSION) $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(@D)/repair.log $(firstword $(ECO_REPAIR))
 
 # The last transition and setup misses, mended on the routed database by
 # swapping cells to faster twins of the same outline, with no wire changed

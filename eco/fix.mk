@@ -72,7 +72,8 @@ $(FIX_DIR)/change/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(FIX_DIR)/synth/$(D
 
 $(FIX_DIR)/change/$(DESIGN).odb: $(FIX_DIR)/change/inputs.sha
 	INPUT_DB=$(BUILD)/finish/$(DESIGN).odb SPEF_FILE=$(BUILD)/finish/$(DESIGN).spef \
-	  $(FIX_STAGE) -log $(@D)/change.log eco/fix.tcl
+	  CORNERS="$(CORNERS)" STAGE_DIR=$(@D) $(ROUTE_SESSION) $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(@D)/change.log eco/fix.tcl
 
 $(FIX_DIR)/inputs.sha: $(FIX_DIR)/change/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))

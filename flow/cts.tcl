@@ -49,8 +49,12 @@ foreach inst [$block getInsts] {
 # points stay where the tree puts them, and legalization only moves them off
 # the banks to the nearest row.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -no_obstruction_aware {*}$clock_tree_options
+if {[info exists ::env(CLOCK_TREE_SCRIPT)] && $::env(CLOCK_TREE_SCRIPT) ne ""} {
+  source $::env(CLOCK_TREE_SCRIPT)
+} else {
+  clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets -no_obstruction_aware {*}$clock_tree_options
+}
 
 # -----------------------------------------------------------------------------
 # SRAM branches

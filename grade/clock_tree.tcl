@@ -3,14 +3,15 @@
 # =============================================================================
 
 # Sourced by flow/cts.tcl in place of the tree builder, once the SRAM clock
-# pins are off their nets. Each clock port drives one root buffer beside its
-# pin. The root drives the clock gates, which move to the middle of their
-# registers, and one buffer for the free registers in the same place. Below
-# each gate and the free buffer, a branch buffer, a row of middle buffers
-# and leaf buffers reach the registers in clusters, every branch with the
-# same number of levels, so that no branch waits on another. The SRAMs get
-# their own chains from the output of their gate, so that they are clocked
-# ahead of the registers that drive their inputs.
+# pins are off their nets. A clock's registers are split into regions, each
+# the registers of one gate or free registers. A gate with more registers
+# than one region takes is copied, one copy in the middle of each region,
+# and free registers get a buffer in the place of a gate. The port drives a
+# root buffer beside its pin, and the root a few centre buffers near the
+# middle of the regions, each of which drives the gates on its side. Below each gate, middle buffers and
+# leaf buffers reach the registers in clusters. Every register is five cells
+# from its port, and every net but the centre buffer's spans a region at
+# most, because the thin wires make a long net slow.
 
 # -----------------------------------------------------------------------------
 # Geometry
@@ -34,6 +35,14 @@ proc centroid {items} {
   }
   set count [llength $items]
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Half perimeter of the box around items {x y ...}
+proc span {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Items {x y ...} split into the given number of groups of equal size, each
@@ -75,23 +84,32 @@ proc add_buffer {master_name name location input} {
   return $output
 }
 
-# Sinks {x y iterm} in clusters of at most tree_leaf_size registers, each
-# cluster on a leaf buffer, the leaves in groups of at most tree_fanout on a
-# middle buffer, and the middle buffers on one branch buffer from the input
-proc build_branch {name input sinks} {
-  global tree_leaf_size tree_fanout tree_branch_buffer tree_middle_buffer tree_leaf_buffer
-  set leaf_count  [expr {int(ceil(double([llength $sinks]) / $tree_leaf_size))}]
-  set leaves      [partition $sinks $leaf_count]
-  set leaf_points {}
-  foreach leaf $leaves {
-    lappend leaf_points [list {*}[centroid $leaf] $leaf]
+# Sinks {x y iterm} of one region: middle buffers of at most
+# tree_middle_fanout leaves each on the input, and leaf buffers each on a
+# cluster of at most tree_leaf_size registers. A cluster wider than
+# tree_leaf_span is split, because a far register makes its leaf slow.
+proc build_region {name input sinks} {
+  global tree_leaf_size tree_leaf_span tree_middle_fanout tree_middle_buffer tree_leaf_buffer
+  set leaf_count [expr {int(ceil(double([llength $sinks]) / $tree_leaf_size))}]
+  set leaves     {}
+  set pending    [partition $sinks $leaf_count]
+  while {[llength $pending]} {
+    set pending [lassign $pending leaf]
+    if {[span $leaf] > $tree_leaf_span * $::dbu && [llength $leaf] > 1} {
+      lappend pending {*}[partition $leaf 2]
+    } else {
+      lappend leaves [list {*}[centroid $leaf] $leaf]
+    }
   }
-  set group_count [expr {int(ceil(double([llength $leaves]) / $tree_fanout))}]
-
-  set branch [add_buffer $tree_branch_buffer clkbuf_${name}_branch [centroid $sinks] $input]
+  set leaf_count [llength $leaves]
+  set middle_count [expr {int(ceil(double([llength $leaves]) / $tree_middle_fanout))}]
   set index 0
-  foreach group [partition $leaf_points $group_count] {
-    set middle [add_buffer $tree_middle_buffer clkbuf_${name}_middle_$index [centroid $group] $branch]
+  set middle_index 0
+  set middles {}
+  foreach group [partition $leaves $middle_count] {
+    set middle [add_buffer $tree_middle_buffer clkbuf_${name}_middle_$middle_index [centroid $group] $input]
+    lappend middles $middle
+    incr middle_index
     foreach leaf_point $group {
       lassign $leaf_point x y members
       set leaf [add_buffer $tree_leaf_buffer clkbuf_${name}_leaf_$index [list $x $y] $middle]
@@ -103,7 +121,14 @@ proc build_branch {name input sinks} {
       incr index
     }
   }
-  return [list $leaf_count $group_count]
+  return [list $middles $leaf_count $middle_count]
+}
+
+# Number of regions for a set of registers
+proc region_count {sinks} {
+  global tree_leaf_size tree_middle_fanout tree_region_middles
+  set region_size [expr {$tree_leaf_size * $tree_middle_fanout * $tree_region_middles}]
+  return [expr {int(ceil(double([llength $sinks]) / $region_size))}]
 }
 
 # -----------------------------------------------------------------------------
@@ -123,8 +148,12 @@ proc register_sinks {net} {
   return $sinks
 }
 
+# Branch buffers of each gated or free net, for the SRAM chains
+set branches {}
+
 proc build_clock {port_name} {
-  global block dbu tree_root_buffer tree_root_offset
+  global block dbu branches tree_root_buffer tree_root_offset tree_centre_buffer tree_centre_count \
+    tree_gate_cell tree_gate_buffer
   set port [$block findBTerm $port_name]
   set net  [$port getNet]
   set gates {}
@@ -140,53 +169,144 @@ proc build_clock {port_name} {
     }
   }
 
-  # Root beside the pin, on the die side of it
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set root_location [list [$pin_box xCenter] [expr {[$pin_box yMin] - $tree_root_offset * $dbu}]]
+  # Regions: each gate's registers, and the free registers, in groups of at
+  # most one region's size, each group {x y gate sinks} at its centroid
+  set regions {}
   foreach inst $gates {
     [$inst findITerm CLK] disconnect
+    set sinks [register_sinks [[$inst findITerm GCLK] getNet]]
+    foreach group [partition $sinks [region_count $sinks]] {
+      lappend regions [list {*}[centroid $group] $inst $group]
+    }
   }
   foreach sink $free {
     [lindex $sink 2] disconnect
   }
-  set root [add_buffer $tree_root_buffer clkbuf_${port_name}_root $root_location $net]
-
-  # Gates in the middle of their registers, each with its branch
-  foreach inst $gates {
-    set gated [[$inst findITerm GCLK] getNet]
-    set sinks [register_sinks $gated]
-    set location [centroid $sinks]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    [$inst findITerm CLK] connect $root
-    set name [string map {. _ / _} [$inst getName]]
-    lassign [build_branch $name $gated $sinks] leaves groups
-    puts [format "%-28s %5d registers %4d leaves %3d middle buffers" [$inst getName] [llength $sinks] $leaves $groups]
+  if {[llength $free]} {
+    foreach group [partition $free [region_count $free]] {
+      lappend regions [list {*}[centroid $group] "" $group]
+    }
   }
 
-  # Free registers on a buffer in the place of a gate
-  if {[llength $free]} {
-    global tree_gate_buffer
-    set free_net [add_buffer $tree_gate_buffer clkbuf_${port_name}_free [centroid $free] $root]
-    foreach sink $free {
-      [lindex $sink 2] connect $free_net
+  # Root beside the pin, and the centre buffer in the middle of the regions
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set root_location [list [$pin_box xCenter] [expr {[$pin_box yMin] - round($tree_root_offset * $dbu)}]]
+  set root   [add_buffer $tree_root_buffer clkbuf_${port_name}_root $root_location $net]
+  lassign [centroid $regions] middle_x middle_y
+  set gate_master [[ord::get_db] findMaster $tree_gate_cell]
+  set copies {}
+  set centre_index 0
+  foreach direction [partition $regions [expr {min($tree_centre_count, [llength $regions])}]] {
+    # One centre buffer for each group of regions, a third of the way from
+    # the middle towards them
+    lassign [centroid $direction] group_x group_y
+    set location [list [expr {round($middle_x + ($group_x - $middle_x) / 3.0)}] \
+                       [expr {round($middle_y + ($group_y - $middle_y) / 3.0)}]]
+    set centre [add_buffer $tree_centre_buffer clkbuf_${port_name}_centre_$centre_index $location $root]
+    incr centre_index
+    foreach region $direction {
+      lassign $region x y inst group
+      if {$inst eq ""} {
+        set index  [expr {[dict exists $copies free] ? [llength [dict get $copies free]] : 0}]
+        set output [add_buffer $tree_gate_buffer clkbuf_${port_name}_free_$index [list $x $y] $centre]
+        set output [add_buffer $tree_gate_buffer clkbuf_${port_name}_free_${index}_gate [list $x $y] $output]
+        foreach sink $group {
+          [lindex $sink 2] connect $output
+        }
+        set label  ${port_name}_free_$index
+        set gate   [[$output getFirstOutput] getInst]
+        set tree   $net
+        dict lappend copies free $index
+      } else {
+        set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
+        set copy [expr {[dict exists $copies $inst] ? [llength [dict get $copies $inst]] : 0}]
+        set tree [[$inst findITerm GCLK] getNet]
+        if {$copy == 0} {
+          set gate   $inst
+          set output $tree
+          $gate swapMaster $gate_master
+        } else {
+          set gate   [odb::dbInst_create $block $gate_master [$inst getName]_copy_$copy]
+          set output [odb::dbNet_create $block ${name}_copy_${copy}_clk]
+          $output setSigType CLOCK
+          foreach pin {ENA SE} {
+            [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+          }
+          [$gate findITerm GCLK] connect $output
+        }
+        dict lappend copies $inst $copy
+        [$gate findITerm CLK] connect $centre
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        set label  ${name}_$copy
+        set output [add_buffer $tree_gate_buffer clkbuf_${label}_gate [list $x $y] $output]
+      }
+      lappend ::tree_inputs [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]] $group
+      lassign [build_region $label $output $group] middles leaves middle_count
+      dict lappend branches [$tree getName] {*}$middles
+      puts [format "%-36s %5d registers %4d leaves %3d middle buffers" [$gate getName] [llength $group] $leaves $middle_count]
     }
-    lassign [build_branch ${port_name}_free $free_net [register_sinks $free_net]] leaves groups
-    puts [format "%-28s %5d registers %4d leaves %3d middle buffers" "$port_name free" [llength $free] $leaves $groups]
   }
 }
 
+set tree_inputs {}
 build_clock clk
 build_clock axi_clk
+
+# -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
+
+# Regions differ in wire, so a region whose registers are clocked well ahead
+# of the latest one of its clock gets padding buffers in front of its gate,
+# one for each step of about one buffer's delay
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set latest   {}
+set arrivals {}
+set clocks   {}
+foreach {input sinks} $tree_inputs {
+  set sink_pin [get_pins [[[lindex [lindex $sinks 0] 2] getInst] getName]/CLK]
+  set clock    [get_name [lindex [get_property $sink_pin clocks] 0]]
+  set arrival  [mean_arrival $sinks]
+  dict set arrivals $input $arrival
+  dict set clocks $input $clock
+  if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+    dict set latest $clock $arrival
+  }
+}
+dict for {input arrival} $arrivals {
+  set gap   [expr {[dict get $latest [dict get $clocks $input]] - $arrival}]
+  set count [expr {min($tree_padding_limit, int(round($gap / $tree_padding_delay)))}]
+  set inst  [$input getInst]
+  set name  [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
+  for {set step 0} {$step < $count} {incr step} {
+    set output [add_buffer $tree_padding_buffer clkbuf_${name}_padding_$step [pin_location $input] [$input getNet]]
+    $input disconnect
+    $input connect $output
+  }
+  puts [format "%-36s %7.1f ps before the latest region, %d padding buffers" [$inst getName] $gap $count]
+}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# Each macro's pins hang on a chain of buffers from the output of the gate
-# whose net they came from, the first beside the gate and one every segment
-# on the way to the pins. The macros are then clocked one branch level ahead
-# of the registers, which gives their 50 ps input hold without delay cells.
+# Each macro's pins hang on a chain of buffers from the nearest middle buffer
+# of the net that they came from, the first beside the middle buffer and one
+# every segment on the way to the pins. The macros are clocked about as late
+# as the registers, which leaves their 50 ps input hold to a few buffers.
 set index 0
 set members {}
 foreach {iterm name} $sram_pins {
@@ -195,15 +315,24 @@ foreach {iterm name} $sram_pins {
 set segment [expr {$sram_clock_segment * $dbu}]
 dict for {sram pins} $members {
   lassign $pins iterm name
-  set source [$block findNet $name]
-  set driver [$source getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "clock net $name of $sram has no driver"
+  if {![dict exists $branches $name]} {
+    error "clock net $name of $sram has no tree"
   }
-  lassign [pin_location $driver] start_x start_y
   lassign [pin_location $iterm] pin_x pin_y
-  set distance [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
-  set stages [expr {max(1, int(ceil(double($distance) / $segment)))}]
+  set nearest ""
+  foreach branch [dict get $branches $name] {
+    set driver [$branch getFirstOutput]
+    lassign [pin_location $driver] x y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best    $distance
+      set start_x $x
+      set start_y $y
+    }
+  }
+  set source $nearest
+  set stages [expr {max(1, int(ceil(double($best) / $segment)))}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {round($start_x + ($pin_x - $start_x) * double($stage) / $stages)}]
     set y [expr {round($start_y + ($pin_y - $start_y) * double($stage) / $stages)}]
@@ -212,13 +341,8 @@ dict for {sram pins} $members {
   foreach {pin pin_net} $pins {
     $pin connect $source
   }
-  puts [format "%-44s from %s, %d buffers" $sram [[$driver getInst] getName] $stages]
+  puts [format "%-44s from %s, %d buffers" $sram [[[$nearest getFirstOutput] getInst] getName] $stages]
   incr index
 }
 set sram_pins {}
-
-# The tree builder is kept for its wire repair, which buffers any clock net
-# that the placement of the tree left too long
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement

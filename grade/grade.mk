@@ -64,6 +64,17 @@ grade: grade-finish
 $(addprefix grade-,$(GRADE_STAGES)): grade-sources
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
+# In a sign-off build the grade's routing starts once the next stepping's
+# routing session has ended, and the stages before it run meanwhile
+GRADE_ROUTE_AFTER ?= $(if $(filter signoff signoff-grade,$(MAKECMDGOALS)),$(ECO_DIR)/repair/$(DESIGN).odb)
+grade-route grade-post-route grade-finish: grade-cts $(GRADE_ROUTE_AFTER)
+
+$(GRADE_DIR)/finish/$(DESIGN).odb: grade-finish
+	test -s $@
+
+$(addprefix $(GRADE_DIR)/finish/$(DESIGN),.gds .v .spef .sdc): $(GRADE_DIR)/finish/$(DESIGN).odb
+	test -s $@
+
 # -----------------------------------------------------------------------------
 # Baseline
 # -----------------------------------------------------------------------------
@@ -84,3 +95,61 @@ report-grade-baseline: $(GRADE_SDC)
 	    $(OPENROAD) -no_init -no_splash -exit -log $$run/baseline.log scripts/grade_baseline.tcl > /dev/null & \
 	done; wait
 	@for corner in SS TT FF; do cat $(BASELINE_DIR)/func_$$corner/classes.txt || exit 1; echo; done
+
+# -----------------------------------------------------------------------------
+# Four-state reset check
+# -----------------------------------------------------------------------------
+
+GRADE_DB := $(GRADE_DIR)/finish/$(DESIGN).odb
+
+# The learn valid is a select of two entry valids in the grade, so the
+# directed case holds those (grade/reset_held.txt)
+.PHONY: check-reset-grade check-reset-grade-netlist check-reset-grade-case
+
+check-reset-grade: grade-sources
+	HELD_REGISTERS=grade/reset_held.txt RTL_FILES="$(GRADE_RTL_FILES)" CHECK_WORK=$(CHECKS)/grade/reset \
+	  scripts/reset_xcheck.sh
+
+check-reset-grade-netlist:
+	HELD_REGISTERS=grade/reset_held.txt NETLIST=$(GRADE_DIR)/finish/$(DESIGN).v \
+	  CHECK_WORK=$(CHECKS)/grade/reset_netlist scripts/reset_xcheck.sh
+
+# The check must see the learn valid still 1 after the first edge once the
+# learn unit takes the reset from its registered copy alone
+check-reset-grade-case: grade-sources
+	mkdir -p $(CASES)
+	sed 's/(rst_n \& learn_rst_n)/(learn_rst_n)/' $(GRADE_DIR)/rtl/sooke_ft.sv > $(CASES)/grade_sooke_ft.sv
+	! cmp -s $(GRADE_DIR)/rtl/sooke_ft.sv $(CASES)/grade_sooke_ft.sv
+	! HELD_REGISTERS=grade/reset_held.txt RTL_FILES="$(patsubst $(GRADE_DIR)/rtl/sooke_ft.sv,$(CASES)/grade_sooke_ft.sv,$(GRADE_RTL_FILES))" \
+	  CHECK_WORK=$(CASES)/grade_reset scripts/reset_xcheck.sh > $(CASES)/grade_learn_reset.log 2>&1
+	grep -q "^FAIL reset_xcheck held_valids rsp_valid 0 lrn_valid 1 after the first reset edge" $(CASES)/grade_learn_reset.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# -----------------------------------------------------------------------------
+
+GRADE_HANDOFF := $(addprefix $(BUILD)/handoff/grade/$(DESIGN),.gds .v .spef .sdc .lef _SS.lib _FF.lib)
+GRADE_CFG     := signoff/$(DESIGN)_1000.toml
+GRADE_CHECK    = CHECKS=$(BUILD)/checks/grade CHECK_DB=$(GRADE_DB) SCAN_DB=$(GRADE_DB) \
+                 SCAN_CHAINS=$(GRADE_DIR)/global/scan_chains.txt CELL_DB=$(GRADE_DB) \
+                 POWER_NETLIST=$(GRADE_DIR)/finish/$(DESIGN).v POWER_SPEF=$(GRADE_DIR)/finish/$(DESIGN).spef \
+                 POWER_SDC=$(GRADE_DIR)/constraints/func.sdc BENCH_DIR=$(FIX_DIR)/tb PERIOD_NS=1.000
+
+.PHONY: grade-handoff signoff-grade
+
+grade-handoff: $(GRADE_HANDOFF)
+
+# The grade's sign-off compares its ports and outline with the changed base,
+# so that database is built first
+signoff-grade: grade grade-handoff macro-views fix
+	@mkdir -p $(BUILD)/signoff; \
+	rm -f $(addprefix $(BUILD)/signoff/,$(DESIGN)_1000.failed checks_grade.failed); \
+	$(call SIGNOFF_RUN,$(GRADE_CFG),$(DESIGN)_1000) & \
+	{ for check in $(DB_CHECKS); do \
+	    $(CHECK_MAKE) -o $(GRADE_DB) $$check $(GRADE_CHECK) || echo "$$check-grade" >> $(BUILD)/signoff/checks_grade.failed; \
+	  done; \
+	  for check in check-reset-grade check-reset-grade-netlist; do \
+	    $(CHECK_MAKE) -o $(GRADE_DB) $$check || echo $$check >> $(BUILD)/signoff/checks_grade.failed; \
+	  done; \
+	} > $(BUILD)/signoff/own_checks_grade.log 2>&1; \
+	wait

@@ -32,8 +32,11 @@ step() {
 for tool in yosys verilator make sta timeout awk sed; do
   command -v $tool > /dev/null || fail "tool $tool not found"
 done
-bench_sources="model/sooke_ft_model.sv tb/sooke_ft_tb.sv"
-for file in "$netlist" "$spef" "$sdc" $bench_sources tb/sooke_ft_sequences.svh tests/power_window.sv \
+# A revision may run its own copy of the bench (BENCH_DIR) at its own period
+bench_dir=${BENCH_DIR:-tb}
+period_args=${PERIOD_NS:+"+period_ns=$PERIOD_NS"}
+bench_sources="model/sooke_ft_model.sv $bench_dir/sooke_ft_tb.sv"
+for file in "$netlist" "$spef" "$sdc" $bench_sources $bench_dir/sooke_ft_sequences.svh tests/power_window.sv \
             tests/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/idle_power.tcl \
             $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib; do
   [ -f "$file" ] || fail "file $file not found"
@@ -77,7 +80,7 @@ sed -E '/^ *[A-Za-z0-9_]+ +[^ ]+ +\(\);$/d' "$netlist" > "$work/netlist.v"
 timeout 1800 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --trace-saif --trace-underscore --cc --main --exe --build -j 4 \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" --prefix Vbench \
-  --top-module sooke_ft_tb -o bench -Itb \
+  --top-module sooke_ft_tb -o bench -I$bench_dir \
   "$work/cells.v" tests/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v \
   "$work/netlist.v" $bench_sources tests/power_window.sv > "$work/build.log" 2>&1 \
   || fail "bench build (see $work/build.log)"
@@ -88,7 +91,7 @@ step bench build
 # Workload run
 # -----------------------------------------------------------------------------
 
-timeout 1200 "$work/obj/bench" +verilator+seed+1 +test=workload > "$work/workload.log" 2>&1
+timeout 1200 "$work/obj/bench" +verilator+seed+1 +test=workload $period_args > "$work/workload.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "workload run timed out after 1200 s"
 grep "BENCH FAIL" "$work/workload.log" | head -5

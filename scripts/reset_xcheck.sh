@@ -85,6 +85,13 @@ fi
 # netlist flop is written through its cell's state. The held value is the
 # recorded reset value, inverted or not, so a flop that stores the inverse
 # needs no special case.
+# A design whose valids or enable terms sit in other registers names them
+# in a file of the same columns (HELD_REGISTERS)
+if [ -n "${HELD_REGISTERS:-}" ]; then
+  [ -f "$HELD_REGISTERS" ] || fail "file $HELD_REGISTERS not found"
+  held_registers=$(grep -v '^#' "$HELD_REGISTERS")
+  [ -n "$held_registers" ] || fail "no register in $HELD_REGISTERS"
+else
 held_registers="
 response.rsp_valid     1 1
 learn.lrn_valid        1 1
@@ -98,6 +105,7 @@ board.forwarding      16 0
 board.pending         16 0
 learn.outstanding      3 0
 "
+fi
 
 state_paths=()
 state_inverts=()

@@ -2,16 +2,27 @@
 # clock.tcl  Clock tree settings of the speed grade
 # =============================================================================
 
-# Designed trees (grade/clock_tree.tcl): root, gate level, branch, middle and
-# leaf buffers, five cells from the port to a register
-set tree_root_buffer   BUFx24_ASAP7_75t_L
-set tree_root_offset   3.0
-set tree_gate_buffer   BUFx16f_ASAP7_75t_L
-set tree_branch_buffer BUFx24_ASAP7_75t_L
-set tree_middle_buffer BUFx16f_ASAP7_75t_L
-set tree_leaf_buffer   BUFx6f_ASAP7_75t_L
-set tree_leaf_size     24
-set tree_fanout        12
+# Designed trees (grade/clock_tree.tcl): root, centre, gate, middle and leaf,
+# five cells from the port to a register. A region holds up to 4 middle
+# buffers of 10 leaves of 24 registers.
+set tree_root_buffer    BUFx24_ASAP7_75t_L
+set tree_root_offset    3.0
+set tree_centre_buffer  BUFx24_ASAP7_75t_L
+set tree_centre_count   4
+set tree_gate_cell      ICGx2_ASAP7_75t_L
+set tree_gate_buffer    BUFx24_ASAP7_75t_L
+set tree_middle_buffer  BUFx16f_ASAP7_75t_L
+set tree_leaf_buffer    BUFx8_ASAP7_75t_L
+set tree_leaf_size      24
+set tree_leaf_span      40.0
+set tree_middle_fanout  10
+set tree_region_middles 4
 
-# SRAM chains start at their gate
-set sram_clock_buffer  BUFx12_ASAP7_75t_L
+# SRAM chains start at the nearest middle buffer
+set sram_clock_buffer   BUFx12_ASAP7_75t_L
+
+# A region clocked ahead of the latest of its clock gets one padding buffer
+# for each step of this delay, at most two
+set tree_padding_buffer BUFx12_ASAP7_75t_L
+set tree_padding_delay  25.0
+set tree_padding_limit  2
