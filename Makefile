@@ -17,7 +17,7 @@ export QT_QPA_PLATFORM := offscreen
 
 
 .DELETE_ON_ERROR:
-PHONY_CI := ci ci-function ci-function-fix ci-early
+PHONY_CI := ci ci-function ci-function-fix ci-function-grade ci-early
 .PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
@@ -59,7 +59,7 @@ RUN_STAGE    = STAGE_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit \
 # Every session that routes holds the routing lock for its whole life
 ROUTE_LOCK     ?= $(BUILD)/route.lock
 export ROUTE_LOCK
-ROUTE_SESSION   = scripts/route_session.sh $(patsubst $(BUILD)/%,%,$(@D))
+ROUTE_SESSION   = scripts/route_session.sh $(@D)
 ROUTE_STAGE     = STAGE_DIR=$(@D) $(ROUTE_SESSION) $(OPENROAD) -no_init -no_splash -exit \
                   -log $(@D)/$(notdir $(@D)).log
 
@@ -89,8 +89,11 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/route.tcl $(OPEN_INPUTS) $(call settings,repair),$(SETTINGS) CORNERS=$(CORNERS))
 
 
+# A variant may repair its routed database with a script of its own
+POST_ROUTE_SCRIPT ?= flow/post_route.tcl
+
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/extract.tcl flow/post_route.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS))
+	$(call stamp,$< flow/extract.tcl $(POST_ROUTE_SCRIPT) eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS) POST_ROUTE_SCRIPT=$(POST_ROUTE_SCRIPT))
 
 $(BUILD)/finish/inputs.sha: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
@@ -136,7 +139,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef STAGE_DIR=$(@D) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/extract.log flow/extract.tcl
-	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(ROUTE_STAGE) flow/post_route.tcl
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(ROUTE_STAGE) $(POST_ROUTE_SCRIPT)
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
@@ -303,5 +306,11 @@ ci-function-fix: macro-views fix-sources
 ci-early: $(BUILD)/global/$(DESIGN).odb macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $< -j $(CI_CORES) --out $(BUILD)/signoff/ci-early
 
-ci: ci-function ci-function-fix ci-flow ci-early check-floorplan-case check-reset check-reset-case
-	@echo "ci: 8 passed, 0 failed"
+# The speed grade's RTL and bench, with the grade's periods
+ci-function-grade: macro-views grade-sources
+	$(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/signoff/ci-function-grade
+
+ci: ci-function ci-function-fix ci-function-grade ci-flow ci-early check-floorplan-case check-reset check-reset-case \
+    check-reset-grade check-reset-grade-case
+	@echo "ci: 11 passed, 0 failed"

@@ -245,3 +245,73 @@ form of section 1.
      - ``make check-scan`` and the shift mode's timing in sign-off, runs
        r23 and r24
 
+
+3. Speed grade of 1,000 MHz
+===========================
+
+The plan of the 1,000 MHz speed grade (Sooke-FT Specification, section 16)
+was reviewed against the requirements, its locked limits and release 1.2.
+Every locked limit was found right. The table below keeps the findings in
+the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Two port classes lose the whole 64 ps, and no clock tree or
+       threshold voltage recovers them, because port budgets count from the
+       registers' mean clock arrival. ``lrn_ready`` met by 4.6 ps at 940 MHz
+       and has 385 ps at 1,000 MHz. ``rst_n`` takes 604 ps of path and setup
+       into every register, about -59 ps at 1,000 MHz, and the first plan
+       did not list it.
+     - High
+     - Both classes are in the plan, and their RTL comes first, before any
+       layout: the learn output as two entries with a head register, and
+       the reset pin kept only on the gate enables, the control outputs,
+       READY and the register block, every core unit taking a registered
+       copy. A third port class, ``rsp_ready``, was found by the baseline
+       and changed the same way.
+     - Baseline r27 lists all three classes. Bench, coverage, mutants and
+       the reset check with its directed case on the grade's RTL (r28)
+       and netlist
+   * - G2
+     - Constraints that differ from the 940 MHz part's by the periods alone
+       keep 5 ps of hold uncertainty and 120 ps of transition, so every
+       repair stage would close to the wrong values, and a design
+       description with 1.064 ns runs the workload at 940 MHz.
+     - Medium
+     - The grade's constraints are the base's with both of the next
+       stepping's patches and then the new period (``grade/grade.mk``), and
+       its design description gives 1.000 and 2.000 ns
+       (``grade/design.py``).
+     - ``sdc`` and ``period`` items of the grade's sign-off; the bench runs
+       at 1.000 ns (r28)
+   * - G3
+     - Splitting the scoreboard compare changes the ordering protocol: a
+       key-match vector registered before an indirect write of the same key
+       leaves the write out of the result of a COUNT waiting in the skid
+       register.
+     - Medium
+     - A change to admission or the scoreboard goes into the Murphi
+       pipeline model first, with an early compare recomputed in every held
+       cycle. The grade closed without one: its only change to admission is
+       the reset of ``core_ready``, and the scoreboard is release 1.2's.
+     - The grade's RTL patches (``grade/rtl``); no model change was needed
+   * - G4
+     - Starting a second router when the first prints its summary let the
+       r18 run exceed memory, because the first session still held 21 GB
+       through extraction. With four routed databases in one release
+       build, a grade routed at a summary line would exceed 47 GB.
+     - Medium
+     - Every stage that routes runs in a session that holds the build's
+       routing lock for its whole life (``scripts/route_session.sh``), and
+       in a sign-off build the grade's routing waits for the next
+       stepping's routing stage to end.
+     - The release build, whose lock log gives each routing session's
+       start and end

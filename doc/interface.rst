@@ -1047,6 +1047,14 @@ contain four ``clk`` edges. Each minimum therefore gives every gated
 register at least three edges of ``clk`` in reset, and every pipeline stage
 and handshake at least two edges of its own clock, where one is needed.
 
+In the 1,000 MHz speed grade (Sooke-FT Specification, section 16.3) every
+core unit takes ``rst_n`` through a register of its own, so it enters and
+leaves the reset one edge after the pin and still stays in it for at least
+four edges. The registers of the port outputs, READY and the register
+block take the pin itself, so the ports, READY and the statistics behave
+as the table of section 8.2 gives, and ``req_ready`` rises one cycle later
+within the same bounds.
+
 8.4 Indirect commands across resets
 -----------------------------------
 

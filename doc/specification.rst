@@ -1114,3 +1114,187 @@ the nets whose pins changed and keep every other wire. The next stepping
 also routes again the kept nets whose wire the base's router split inside
 one of their own pins on the edge between two of its workers, since the
 router cannot rip such a net up (run r24).
+
+16. Speed grade of 1,000 MHz
+============================
+
+16.1 Limits
+-----------
+
+The speed grade ``sooke_ft_1000`` is a second part with the function of
+release 1.2, closed at a 1,000 MHz core clock. It is a new implementation
+from RTL, and a drop-in for the 940 MHz part: the outline, the ports, their
+pins and their order, the 12 macros and ``SB_DEPTH`` are the same. It is
+signed off on the next stepping's hold uncertainty and transition from the
+start. The table below gives the limits that differ from the 940 MHz
+part's. Every other limit is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Limit
+     - 940 MHz part
+     - Speed grade
+   * - ``clk`` and ``axi_clk`` periods
+     - 1,063.8 and 2,127.7 ps
+     - 1,000 and 2,000 ps
+   * - Hold uncertainty, SS and FF, both modes
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on signal nets
+     - 120 ps
+     - 90 ps
+   * - Macro power for IR drop, key and counter bank
+     - 1.5 and 0.9 mW
+     - 1.60 and 0.96 mW
+   * - Standard-cell power in the workload
+     - not bounded
+     - at most 29.0 mW
+
+The port budgets stay the same in picoseconds, since the neighbours' launch
+and wire times do not change with this block's clock. Each port path
+therefore loses the whole 64 ps by which the period shrinks: a request
+input keeps 545 ps and ``lrn_ready`` 385 ps after the budget and the setup
+uncertainty, counted from the registers' mean clock arrival.
+
+16.2 Port paths
+---------------
+
+Timed at 1,000 ps, release 1.2's changed base fails on three classes that
+start at a port (run r27). The grade changes the RTL for each of them
+before layout, as patches in ``grade/rtl`` on release 1.2's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Input
+     - Release 1.2 at 1,000 ps, SS
+     - Change
+   * - ``lrn_ready``
+     - 151 endpoints, -43.7 ps, into the learn output register's load
+       select and the credit count
+     - The learn output is a two-entry queue. A one-bit head register
+       selects the entry that drives ``lrn_valid`` and the record, and
+       ``lrn_ready`` reaches only that register and a register of the
+       transfer. An entry sent at an edge is refilled, and its credit
+       returns, from the registered transfer at the next edge. The credit
+       grows from 7 to 8 and the buffer holds 6 records, so that LEARNs at
+       full rate never wait on the credit.
+   * - ``rsp_ready``
+     - 116 endpoints, -26.0 ps, into the response buffer's write select
+     - Every response is written into the buffer, and one that meets an
+       empty buffer and a free output register leaves it at the same edge,
+       as learn records do. ``rsp_ready`` reaches only the output register
+       and the read side.
+   * - ``rst_n``
+     - 95 endpoints, -59.4 ps, into the synchronous reset of the core's
+       registers
+     - Each core unit takes the reset from a register of its own (section
+       16.3).
+
+The learn stream's data and valid now leave through a 2:1 select after
+their registers, which the output budget of 585 ps allows. The stream
+still carries one record in every cycle in which ``lrn_ready`` is high and
+a record waits, and the bench's throughput and latency are unchanged (slot
+use 1,000,155 ppm, 6 cycles).
+
+16.3 Resets
+-----------
+
+In the grade, ``rst_n`` reaches only nine registers that copy it, one for
+each core unit (``request_rst_n`` to ``access_rst_n``), the enables of the
+``clk`` gates through ``reset_registered`` and the pin, the registers of
+the control outputs, and the register block. Each copy is placed among its
+unit's registers. The table below gives the edges at which each group of
+registers takes its reset value, counted from the first edge at which
+``rst_n`` is low. Edge n is the last edge at which it is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Registers
+     - Reset value from edge
+     - Last edge in reset
+   * - ``req_ready`` and the request port's head and spare, ``rsp_valid``
+       and the response queue, the learn unit with its entry valids, head
+       and credit, ``core_ready`` (READY)
+     - 1
+     - n + 1
+   * - Admission and the clear engine, scoreboard, P4 select, update
+       engine, aging scanner, core side of the indirect command and the
+       wait counter
+     - 2
+     - n + 1
+   * - Statistics, behind the statistics gate
+     - 2
+     - n + 1
+   * - Register block, at ``axi_clk`` edges, for commands
+     - samples the pin itself
+     -
+
+Every core unit therefore leaves the reset at the same edge, one edge
+later than in release 1.2, and the clear engine starts one edge later.
+``req_ready`` still rises within the 256 to 264 cycles that the Sooke-FT
+Interface Specification, section 8.2, gives. The port outputs of that
+table, READY and the statistics behave as the table says, because every
+register that it names takes the pin. The register block passes a command
+only at an ``axi_clk`` edge at which the pin is high, and ends one as
+aborted at an edge at which it is low, as before, so section 8.4 of the
+same document holds without change. A unit that enters the reset one edge
+late may still act on the edge between, which has no effect outside it,
+since every port is held at its reset value from the first edge and the
+memories are cleared afterwards.
+
+16.4 Clock trees
+----------------
+
+The grade builds its ``clk`` and ``axi_clk`` trees by its own script
+(``grade/clock_tree.tcl``) in place of the tree builder, whose H-tree
+splits in two at every level. Each clock's registers are split into
+regions of at most 960 registers, each the registers of one gate or free
+registers. A gate with more registers than one region is copied, one copy
+in the middle of each region, on the same enable and test enable, so that
+every copy closes with the gate. The table below gives the cells from the
+port to a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Cell and place
+     - Load
+   * - Root
+     - BUFx24, 40% of the way from the clock pin to the middle of the
+       regions
+     - four centre buffers
+   * - Centre
+     - BUFx24, a third of the way from the middle towards its regions
+     - the gates of its side
+   * - Padding
+     - none, one or two BUFx12, in a region clocked ahead of the latest
+       region of its clock by about one or two buffer delays
+     - the gate
+   * - Gate
+     - ``ICGx2`` copy, or a BUFx24 for free registers, in the middle of
+       its region
+     - the gate buffer
+   * - Gate buffer
+     - BUFx24 beside the gate
+     - up to four middle buffers
+   * - Middle
+     - BUFx16f, in the middle of its leaves
+     - up to ten leaves, and SRAM chains
+   * - Leaf
+     - BUFx8, in the middle of its registers
+     - up to 24 registers within 40 um
+
+A register is therefore six to eight cells from its port, with the gate
+counted. The SRAM clock pins hang on chains of BUFx12, one every 20 um,
+from the nearest middle buffer of the net that they came from. The
+``axi_clk`` tree has the same levels, and its root is padded until the
+crossing registers of the two clocks are clocked within 15 ps of each
+other, as in the 940 MHz part.

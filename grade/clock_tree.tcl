@@ -152,7 +152,7 @@ proc register_sinks {net} {
 set branches {}
 
 proc build_clock {port_name} {
-  global block dbu branches tree_root_buffer tree_root_offset tree_centre_buffer tree_centre_count \
+  global block dbu branches tree_root_buffer tree_root_fraction tree_centre_buffer tree_centre_count \
     tree_gate_cell tree_gate_buffer
   set port [$block findBTerm $port_name]
   set net  [$port getNet]
@@ -188,11 +188,13 @@ proc build_clock {port_name} {
     }
   }
 
-  # Root beside the pin, and the centre buffer in the middle of the regions
+  # Root part of the way from the pin to the middle of the regions, so that
+  # neither the port's wire nor the root's is long enough to slow its edge
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set root_location [list [$pin_box xCenter] [expr {[$pin_box yMin] - round($tree_root_offset * $dbu)}]]
-  set root   [add_buffer $tree_root_buffer clkbuf_${port_name}_root $root_location $net]
   lassign [centroid $regions] middle_x middle_y
+  set root_location [list [expr {round([$pin_box xCenter] + ($middle_x - [$pin_box xCenter]) * $tree_root_fraction)}] \
+                          [expr {round([$pin_box yMin] + ($middle_y - [$pin_box yMin]) * $tree_root_fraction)}]]
+  set root [add_buffer $tree_root_buffer clkbuf_${port_name}_root $root_location $net]
   set gate_master [[ord::get_db] findMaster $tree_gate_cell]
   set copies {}
   set centre_index 0
@@ -291,8 +293,14 @@ dict for {input arrival} $arrivals {
   set count [expr {min($tree_padding_limit, int(round($gap / $tree_padding_delay)))}]
   set inst  [$input getInst]
   set name  [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
+  # The first padding buffer goes halfway along the wire from the centre
+  # buffer, where it also shortens that wire, and the others beside the gate
+  lassign [pin_location [[$input getNet] getFirstOutput]] start_x start_y
+  lassign [pin_location $input] end_x end_y
+  set halfway [list [expr {round(($start_x + $end_x) / 2.0)}] [expr {round(($start_y + $end_y) / 2.0)}]]
   for {set step 0} {$step < $count} {incr step} {
-    set output [add_buffer $tree_padding_buffer clkbuf_${name}_padding_$step [pin_location $input] [$input getNet]]
+    set location [expr {$step == 0 ? $halfway : [list $end_x $end_y]}]
+    set output [add_buffer $tree_padding_buffer clkbuf_${name}_padding_$step $location [$input getNet]]
     $input disconnect
     $input connect $output
   }

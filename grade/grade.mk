@@ -25,6 +25,7 @@ $(GRADE_DIR)/rtl/%.sv: grade/rtl/%.sv.patch $(GRADE_RTL_BASE)
 	patch --quiet --fuzz=0 --reject-file=- --output=- $(filter %/$*.sv,$(GRADE_RTL_BASE)) $< > $@
 
 $(GRADE_DIR)/design.json: design.json grade/design.py $(GRADE_RTL_FILES) $(FIX_TB_FILES)
+	mkdir -p $(@D)
 	python3 grade/design.py design.json $(GRADE_RTL_FILES) -- $(FIX_TB_FILES) > $@
 
 grade-sources: $(GRADE_DIR)/design.json $(GRADE_SDC)
@@ -50,12 +51,17 @@ $(GRADE_DIR)/constraints/shift.sdc: $(ECO_DIR)/constraints/shift.sdc
 # -----------------------------------------------------------------------------
 
 # The base's stages in a make of their own on the grade's build folder, with
-# the grade's RTL, constraints, settings folder and clock tree script. Post-
-# route repair runs on the routed database, and finish takes its result.
+# the grade's RTL, constraints, settings folder and clock tree script. The
+# last misses are mended on the routed database by the next stepping's
+# repair stage, which routes only the nets whose pins changed, and finish
+# takes its result. Its threshold-swap stage crashed here in the router's
+# callback of a swap (run r29), so it is not used.
+GRADE_FINISH_FROM ?= post_route
 GRADE_STAGES := synth floorplan pdn global-place place cts route post-route finish
 GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
                 SDC_FILE=$(GRADE_DIR)/constraints/func.sdc VARIANT_SETTINGS=grade/settings \
-                CLOCK_TREE_SCRIPT=grade/clock_tree.tcl FINISH_FROM=post_route
+                CLOCK_TREE_SCRIPT=grade/clock_tree.tcl POST_ROUTE_SCRIPT=eco/repair_changed.tcl \
+                FINISH_FROM=$(GRADE_FINISH_FROM)
 
 .PHONY: grade $(addprefix grade-,$(GRADE_STAGES))
 

@@ -285,6 +285,37 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 7,209 (base), 7,210 (changed base), 7,263 (ECO)
      - 49,695 (base), 49,702 (changed base), 50,255 (ECO)
 
+   * - r27
+     - 3c423f9
+     - speed grade baseline: release 1.2's changed base (r26's build) timed under the grade's constraints, 515 failing endpoints at SS in six classes, three of them at ports
+     - -59.9 (1,000 ps)
+     - -8,892.1
+     - no failing endpoint at SS, TT or FF (10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,210
+     - 49,702
+   * - r28
+     - 32cf4e8
+     - speed grade RTL: learn output as two entries, response buffer written without ``rsp_ready``, registered reset copies; bench, coverage, mutants and reset check pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - r29
+     - 32cf4e8
+     - speed grade, first implementation with the designed tree: routed and repaired, 6 clock-net transition misses and setup misses at SS; swap stage crashed
+     - -11.3
+     - -170.8
+     - +3.9 (FF)
+     - 0 / 0
+     - 0
+     - 7,687
+     - 53,761
+
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only
 Liberty views and are estimates.

@@ -9,8 +9,8 @@ design  = "build/grade/design.json"
 # its own synthesis is the equivalence reference
 [files]
 synth = "build/grade/synth/sooke_ft.v"
-odb   = "build/grade/final/sooke_ft.odb"
-gds   = "build/grade/final/sooke_ft.gds"
+odb   = "build/grade/finish/sooke_ft.odb"
+gds   = "build/grade/finish/sooke_ft.gds"
 
 # -----------------------------------------------------------------------------
 # Drop-in

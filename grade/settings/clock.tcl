@@ -6,7 +6,7 @@
 # five cells from the port to a register. A region holds up to 4 middle
 # buffers of 10 leaves of 24 registers.
 set tree_root_buffer    BUFx24_ASAP7_75t_L
-set tree_root_offset    3.0
+set tree_root_fraction  0.4
 set tree_centre_buffer  BUFx24_ASAP7_75t_L
 set tree_centre_count   4
 set tree_gate_cell      ICGx2_ASAP7_75t_L

@@ -1,0 +1,10 @@
+# =============================================================================
+# post_route.tcl  Post-route repair settings of the speed grade
+# =============================================================================
+
+# The routed database keeps every cell and wire but those that the repair
+# changes (eco/repair_changed.tcl). New nets are timed on a Steiner-tree
+# estimate and the clock nets keep their routed wires.
+set keep_start_cells   1
+set new_net_parasitics placement
+set keep_clock_wires   1
