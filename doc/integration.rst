@@ -547,6 +547,30 @@ below compares the two.
      - SIGNOFF PASS under the release bars (run r26)
      - SIGNOFF PASS under the release bars (run r26)
 
+8.1 Speed grade
+---------------
+
+The 1,000 MHz speed grade ``sooke_ft_1000`` is a separate implementation of
+release 1.2's function, a drop-in for the 940 MHz part. ``make
+grade-handoff`` writes its views into ``build/handoff/grade/``, in the same
+files and by the same script as in section 2, from the grade's final
+database and its own functional constraints. Its outline, signal pins, pin
+order and supply pins are those of the changed base, which its sign-off
+checks (``frozen``), so one LEF footprint serves both parts. Its library
+and cell names are those of the 940 MHz part, so a timing run at the top
+reads the views of one part only.
+
+The grade is timed at 1,000 ps for ``clk`` and 2,000 ps for ``axi_clk``,
+with 10 ps of hold uncertainty and a 90 ps transition limit from the start.
+The port budgets of section 4 are unchanged in picoseconds. Its clock trees
+are its own (Sooke-FT Specification, section 16.4), so the clock latency
+that its timing views give differs from the 940 MHz part's, and a top that
+balances its own clocks to the block's must use the grade's views. Every
+core unit takes ``rst_n`` through a register of its own and leaves the
+reset one edge later than in the 940 MHz part. At the ports this shows only
+as ``req_ready`` rising one cycle later, within the same bounds (Sooke-FT
+Interface Specification, section 8.3).
+
 9. Not checked
 ==============
 

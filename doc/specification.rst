@@ -1198,7 +1198,11 @@ The learn stream's data and valid now leave through a 2:1 select after
 their registers, which the output budget of 585 ps allows. The stream
 still carries one record in every cycle in which ``lrn_ready`` is high and
 a record waits, and the bench's throughput and latency are unchanged (slot
-use 1,000,155 ppm, 6 cycles).
+use 1,000,155 ppm, 6 cycles, run r28). The locked bench does not measure
+the learn stream's own rate, and the Murphi pipeline model keeps release
+1.2's credit timing, so the later credit return was checked only by the
+bench and by a random test of the learn unit outside the repository (run
+r28).
 
 16.3 Resets
 -----------
@@ -1268,7 +1272,7 @@ port to a register.
      - Cell and place
      - Load
    * - Root
-     - BUFx24, 40% of the way from the clock pin to the middle of the
+     - BUFx24, halfway from the clock pin to the middle of the
        regions
      - four centre buffers
    * - Centre
@@ -1279,7 +1283,7 @@ port to a register.
        region of its clock by about one or two buffer delays
      - the gate
    * - Gate
-     - ``ICGx2`` copy, or a BUFx24 for free registers, in the middle of
+     - ``ICGx1`` copy, or a BUFx24 for free registers, in the middle of
        its region
      - the gate buffer
    * - Gate buffer
@@ -1289,7 +1293,7 @@ port to a register.
      - BUFx16f, in the middle of its leaves
      - up to ten leaves, and SRAM chains
    * - Leaf
-     - BUFx8, in the middle of its registers
+     - BUFx6f, in the middle of its registers
      - up to 24 registers within 40 um
 
 A register is therefore six to eight cells from its port, with the gate

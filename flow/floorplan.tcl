@@ -76,6 +76,14 @@ while {(3.24 * $step - 2 * $core_margin) * (2.16 * $step - 2 * $core_margin) < $
        || 2.16 * $step - 2 * $core_margin < $spine_height + 2 * $macro_halo + 2.16} {
   incr step
 }
+
+# A part that must keep another part's outline names its step
+if {[info exists die_step]} {
+  if {$die_step < $step} {
+    puts "die step $die_step is below the $step that the planned utilization asks for"
+  }
+  set step $die_step
+}
 set die_width  [expr {3.24 * $step}]
 set die_height [expr {2.16 * $step}]
 set core       [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

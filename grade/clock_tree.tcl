@@ -188,7 +188,7 @@ proc build_clock {port_name} {
     }
   }
 
-  # Root part of the way from the pin to the middle of the regions, so that
+  # Root halfway from the pin to the middle of the regions, so that
   # neither the port's wire nor the root's is long enough to slow its edge
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   lassign [centroid $regions] middle_x middle_y

@@ -2,17 +2,19 @@
 # clock.tcl  Clock tree settings of the speed grade
 # =============================================================================
 
-# Designed trees (grade/clock_tree.tcl): root, centre, gate, middle and leaf,
-# five cells from the port to a register. A region holds up to 4 middle
-# buffers of 10 leaves of 24 registers.
+# Designed trees (grade/clock_tree.tcl): root, centre, padding, gate, gate
+# buffer, middle and leaf. A region holds up to 4 middle buffers of 10
+# leaves of 24 registers. The gate is the ICGx1 of the 940 MHz part, which
+# drives only its gate buffer. BUFx8 leaves left standard-cell power 0.2 mW
+# over its goal (run r30), so the leaves are the 940 MHz part's BUFx6f.
 set tree_root_buffer    BUFx24_ASAP7_75t_L
-set tree_root_fraction  0.4
+set tree_root_fraction  0.5
 set tree_centre_buffer  BUFx24_ASAP7_75t_L
 set tree_centre_count   4
-set tree_gate_cell      ICGx2_ASAP7_75t_L
+set tree_gate_cell      ICGx1_ASAP7_75t_L
 set tree_gate_buffer    BUFx24_ASAP7_75t_L
 set tree_middle_buffer  BUFx16f_ASAP7_75t_L
-set tree_leaf_buffer    BUFx8_ASAP7_75t_L
+set tree_leaf_buffer    BUFx6f_ASAP7_75t_L
 set tree_leaf_size      24
 set tree_leaf_span      40.0
 set tree_middle_fanout  10

@@ -45,7 +45,7 @@ specification's macro power, so those figures are estimates.
 
 | Target | Specification | Changed base | Base of release 1.1 |
 |---|---|---|---|
-| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +3.9 ps at SS, +137.7 ps at TT, +192.7 ps at FF | +4.0, +137.7, +193.1 ps |
+| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +3.9 ps at SS, +138.0 ps at TT, +193.1 ps at FF | +4.0, +137.7, +193.1 ps |
 | Hold | 5 ps uncertainty, SS and FF | +21.6 ps at SS, +15.3 ps at TT, +6.4 ps at FF | +21.7, +15.3, +6.5 ps |
 | Scan shift mode | 200 MHz | setup +2,365.6 ps at SS, hold as in the functional mode | +2,384.9 ps |
 | Valids after a core reset | 0 from the first edge (release 1.2) | 0 from the first edge, `make check-reset`, `check-reset-netlist` | 0 from the second edge |
@@ -73,7 +73,7 @@ the changed base or has a limit of its own.
 
 | Target | Next stepping | Revision of release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Core clock | 940 MHz at SS, as the base | setup +2.3 ps at SS, +138.3 ps at TT, +192.4 ps at FF | +9.7, +139.7, +194.0 ps |
+| Core clock | 940 MHz at SS, as the base | setup +2.3 ps at SS, +138.3 ps at TT, +193.5 ps at FF | +9.7, +139.7, +194.0 ps |
 | Hold | 10 ps uncertainty, SS and FF | +12.0 ps at SS, +6.5 ps at TT, +0.6 ps at FF | +17.5, +9.4, +1.8 ps |
 | Scan shift mode | 200 MHz | setup +2,366.0 ps at SS | +2,385.8 ps |
 | Maximum transition | 90 ps on signal nets | no pin over; worst 88.2 ps at SS, 77.9 ps at TT, 75.2 ps at FF | worst 89.0 ps at SS |
