@@ -1291,13 +1291,13 @@ port to a register.
      - up to four middle buffers
    * - Middle
      - BUFx16f, in the middle of its leaves
-     - up to ten leaves, and SRAM chains
+     - up to ten leaves within 50 um, and SRAM chains
    * - Leaf
      - BUFx6f, in the middle of its registers
      - up to 24 registers within 40 um
 
 A register is therefore six to eight cells from its port, with the gate
-counted. The SRAM clock pins hang on chains of BUFx12, one every 20 um,
+counted. The SRAM clock pins hang on chains of BUFx16f, one every 20 um,
 from the nearest middle buffer of the net that they came from. The
 ``axi_clk`` tree has the same levels, and its root is padded until the
 crossing registers of the two clocks are clocked within 15 ps of each

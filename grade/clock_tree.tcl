@@ -87,9 +87,11 @@ proc add_buffer {master_name name location input} {
 # Sinks {x y iterm} of one region: middle buffers of at most
 # tree_middle_fanout leaves each on the input, and leaf buffers each on a
 # cluster of at most tree_leaf_size registers. A cluster wider than
-# tree_leaf_span is split, because a far register makes its leaf slow.
+# tree_leaf_span is split, because a far register makes its leaf slow, and
+# a middle buffer's leaves wider than tree_middle_span are split the same
+# way, because free registers lie scattered over the die.
 proc build_region {name input sinks} {
-  global tree_leaf_size tree_leaf_span tree_middle_fanout tree_middle_buffer tree_leaf_buffer
+  global tree_leaf_size tree_leaf_span tree_middle_fanout tree_middle_span tree_middle_buffer tree_leaf_buffer
   set leaf_count [expr {int(ceil(double([llength $sinks]) / $tree_leaf_size))}]
   set leaves     {}
   set pending    [partition $sinks $leaf_count]
@@ -103,10 +105,21 @@ proc build_region {name input sinks} {
   }
   set leaf_count [llength $leaves]
   set middle_count [expr {int(ceil(double([llength $leaves]) / $tree_middle_fanout))}]
+  set groups       {}
+  set pending      [partition $leaves $middle_count]
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    if {[span $group] > $tree_middle_span * $::dbu && [llength $group] > 1} {
+      lappend pending {*}[partition $group 2]
+    } else {
+      lappend groups $group
+    }
+  }
+  set middle_count [llength $groups]
   set index 0
   set middle_index 0
   set middles {}
-  foreach group [partition $leaves $middle_count] {
+  foreach group $groups {
     set middle [add_buffer $tree_middle_buffer clkbuf_${name}_middle_$middle_index [centroid $group] $input]
     lappend middles $middle
     incr middle_index

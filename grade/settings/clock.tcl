@@ -18,10 +18,12 @@ set tree_leaf_buffer    BUFx6f_ASAP7_75t_L
 set tree_leaf_size      24
 set tree_leaf_span      40.0
 set tree_middle_fanout  10
+set tree_middle_span    50.0
 set tree_region_middles 4
 
-# SRAM chains start at the nearest middle buffer
-set sram_clock_buffer   BUFx12_ASAP7_75t_L
+# SRAM chains start at the nearest middle buffer. A BUFx12 at the end of a
+# chain gave a counter bank's two clock pins 100 ps (run r31).
+set sram_clock_buffer   BUFx16f_ASAP7_75t_L
 
 # A region clocked ahead of the latest of its clock gets one padding buffer
 # for each step of this delay, at most two

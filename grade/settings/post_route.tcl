@@ -8,3 +8,7 @@
 set keep_start_cells   1
 set new_net_parasitics placement
 set keep_clock_wires   1
+
+# Routing the changed nets cost up to 9 ps of the repair's setup margin
+# (run r31)
+set setup_margin       14
