@@ -278,8 +278,9 @@ the form of section 1.
        copy. A third port class, ``rsp_ready``, was found by the baseline
        and changed the same way.
      - Baseline r27 lists all three classes. Bench, coverage, mutants and
-       the reset check with its directed case on the grade's RTL (r28)
-       and netlist
+       the reset check with its directed case on the grade's RTL (r28).
+       The reset check on the grade's netlist did not build in r30 and has
+       not run since
    * - G2
      - Constraints that differ from the 940 MHz part's by the periods alone
        keep 5 ps of hold uncertainty and 120 ps of transition, so every
@@ -290,8 +291,8 @@ the form of section 1.
        stepping's patches and then the new period (``grade/grade.mk``), and
        its design description gives 1.000 and 2.000 ns
        (``grade/design.py``).
-     - ``sdc`` and ``period`` items of the grade's sign-off; the bench runs
-       at 1.000 ns (r28)
+     - ``sdc`` and ``period`` items of the grade's sign-off (r30, r32); the
+       bench runs at 1.000 ns (r28)
    * - G3
      - Splitting the scoreboard compare changes the ordering protocol: a
        key-match vector registered before an indirect write of the same key
@@ -313,5 +314,6 @@ the form of section 1.
        routing lock for its whole life (``scripts/route_session.sh``), and
        in a sign-off build the grade's routing waits for the next
        stepping's routing stage to end.
-     - The release build, whose lock log gives each routing session's
-       start and end
+     - The lock log of the development runs r29 to r33
+       (``build/route.lock.log``). The release build, whose record is to
+       give each session's start and end, has not run

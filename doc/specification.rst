@@ -1302,3 +1302,41 @@ from the nearest middle buffer of the net that they came from. The
 ``axi_clk`` tree has the same levels, and its root is padded until the
 crossing registers of the two clocks are clocked within 15 ps of each
 other, as in the 940 MHz part.
+
+16.5 Results
+------------
+
+The table below gives the grade's best database so far against the plan.
+The grade is not yet signed off: its own tree leaves clock pins over the
+transition limit, and its standard-cell power is over its goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan or limit
+     - Run r32
+   * - Setup at SS, TT and FF, both modes
+     - met
+     - met, +6.8 ps at SS
+   * - Hold at SS, TT and FF, 10 ps uncertainty
+     - met
+     - met, +3.9 ps at FF
+   * - Clock pins over 90 ps
+     - none
+     - 16, up to 195.1 ps
+   * - ``clk`` levels, mean insertion and skew at SS
+     - 8, 250 ps, 40 ps
+     - 7, 299.3 ps, 90.7 ps
+   * - Standard-cell power in the workload
+     - at most 29.0 mW
+     - 29.29 mW
+   * - SLVT share and hold-buffer area
+     - at most 32% and under 8%
+     - 4.52% and 1.98%
+
+Every long hop of the tree is slowed by its wire, so the mean insertion
+stays near 300 ps, and the arrivals of the regions spread by up to 90 ps,
+which the padding of whole regions does not remove. Release 1.2's tree,
+with twice the levels, had 335.7 ps and 54.7 ps.

@@ -269,6 +269,35 @@ build_clock clk
 build_clock axi_clk
 
 # -----------------------------------------------------------------------------
+# Repeaters
+# -----------------------------------------------------------------------------
+
+# A load farther than tree_max_wire from the buffer that drives it gets a
+# repeater halfway, because the thin wires slow the edge beyond the 90 ps
+# limit at about 60 um. Registers sit within a leaf's span and are left out.
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+    if {[$master isBlock]} continue
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $tree_max_wire * $dbu} continue
+    set halfway [list [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]]
+    set output  [add_buffer $tree_repeater_buffer clkbuf_repeater_$repeaters $halfway $net]
+    $iterm disconnect
+    $iterm connect $output
+    incr repeaters
+  }
+}
+puts "clock repeaters $repeaters"
+
+# -----------------------------------------------------------------------------
 # Balance
 # -----------------------------------------------------------------------------
 

@@ -315,6 +315,36 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,687
      - 53,761
+   * - r30
+     - 26947f6
+     - speed grade, second implementation: setup and hold met, SIGNOFF FAIL on ``frozen`` (die one step larger), one clock pin at 91.3 ps and power 29.20 mW
+     - +7.3
+     - 0.0
+     - +1.8 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,618
+     - 52,811
+   * - r31
+     - beb2b3c
+     - speed grade, third implementation on the 940 MHz part's die: ``frozen``, ``clocks`` and ``power`` pass, 4 clock pins over 90 ps, power 28.97 mW, setup -0.9 ps
+     - -0.9
+     - -1.0
+     - +4.0 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,554
+     - 52,627
+   * - r32
+     - 9e17494
+     - speed grade, fourth implementation: ``slack`` passes all 36 items, 16 clock pins over 90 ps, power 29.29 mW
+     - +6.8
+     - 0.0
+     - +3.9 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,591
+     - 53,040
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -18,26 +18,6 @@ sooke_ft,setup_slack_ns,0.003972
 sooke_ft,synth_cells,39608
 sooke_ft,timed_endpoints,36496
 sooke_ft,wire_length_um,443009
-sooke_ft_1000,bench_cycles,6435
-sooke_ft_1000,bench_idle_end_ns,8137
-sooke_ft_1000,bench_idle_start_ns,7137
-sooke_ft_1000,bench_latency_cycles,6
-sooke_ft_1000,bench_load_end_ns,6755
-sooke_ft_1000,bench_load_start_ns,319
-sooke_ft_1000,bench_slot_use_ppm,1.00016e+06
-sooke_ft_1000,cell_area_um2,7618.04
-sooke_ft_1000,core_area_um2,28964
-sooke_ft_1000,die_area_um2,30485
-sooke_ft_1000,excepted_endpoints,0
-sooke_ft_1000,exceptions,2
-sooke_ft_1000,hold_slack_ns,0.001771
-sooke_ft_1000,period_ns,1
-sooke_ft_1000,power_mw,43.499
-sooke_ft_1000,setup_slack_ns,0.00733
-sooke_ft_1000,standard_cell_power_mw,29.2015
-sooke_ft_1000,synth_cells,40665
-sooke_ft_1000,timed_endpoints,37144
-sooke_ft_1000,wire_length_um,458774
 sooke_ft_eco,bench_cycles,6435
 sooke_ft_eco,bench_idle_end_ns,8657
 sooke_ft_eco,bench_idle_start_ns,7593

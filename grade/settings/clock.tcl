@@ -18,6 +18,8 @@ set tree_leaf_buffer    BUFx6f_ASAP7_75t_L
 set tree_leaf_size      24
 set tree_leaf_span      40.0
 set tree_middle_fanout  10
+set tree_max_wire       45.0
+set tree_repeater_buffer BUFx16f_ASAP7_75t_L
 set tree_middle_span    50.0
 set tree_region_middles 4
 

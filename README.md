@@ -4,12 +4,13 @@ Sooke-FT is the flow-state exact-match table of one switch pipe. It holds
 1,024 flows in four hashed ways of 256 entries, counts packets and bytes for
 every flow that a request finds, learns flows that a LEARN request does not
 find, and ages flows that stop. Requests arrive on a 152-bit valid/ready link
-at up to one per cycle of the 940 MHz core clock, responses leave on a 64-bit
-link six cycles later, and learn records go to the control plane on a 144-bit
+at up to one per cycle of the core clock, responses leave on a 64-bit link
+six cycles later, and learn records go to the control plane on a 144-bit
 stream. Software reads statistics and reads or writes single entries over
-AXI4-Lite at 470 MHz. The block is one flat level in ASAP7 with 12 SRAM macros
-(four `fakeram_256x128` key banks and eight `fakeregfile_128x64` counter
-banks).
+AXI4-Lite at half the core clock. The block is one flat level in ASAP7 with
+12 SRAM macros (four `fakeram_256x128` key banks and eight
+`fakeregfile_128x64` counter banks). It comes as the 940 MHz part, in two
+steppings, and as the 1,000 MHz speed grade `sooke_ft_1000`.
 
 ![Routed layout of the changed base, run r26](runs/r26_release/layout.png)
 
@@ -23,8 +24,16 @@ into the enables of the pipeline and learn clock gates (7 cells added, 11
 nets routed, every other wire kept). The current stepping tapes out on this
 changed base; the next stepping's revision is rebuilt from it.
 
-Both revisions that tape out are **signed off**, and release 1.2 is
-commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
+The 1,000 MHz speed grade is **not signed off** yet, and release 2.0, which
+is to hold it beside the 940 MHz part, has not been built. The grade meets
+setup and hold at 1,000 MHz in every mode and corner, and its outline,
+pins and pin order are the changed base's (run r32), but 16 clock pins of
+its own tree exceed the 90 ps transition limit, and its standard-cell power
+of 29.29 mW is over the 29.0 mW goal. Run r33 repeats the tree with
+repeaters on the long clock wires (section "Speed grade of 1,000 MHz").
+
+Both revisions of the 940 MHz part that tape out are **signed off**, and
+release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
 from a clean checkout of that commit with an empty build folder (run r26)
 built the base of release 1.1, the changed base and the next stepping's
 revision, wrote the hand-off views of the two revisions, and gave
@@ -34,7 +43,53 @@ the reset check passing on the patched RTL and the changed base's netlist.
 Release 1.1 is commit aaade45 (run r21) and release 1.0 commit 2282188 (run
 r16). `tb/pending`, the open-items list, is empty.
 
-## Targets and results
+## Speed grade of 1,000 MHz
+
+`sooke_ft_1000` is a second part with release 1.2's function, closed at a
+1,000 MHz core clock (500 MHz AXI4-Lite) and meant as a drop-in for the
+940 MHz part. It is a new implementation from RTL, in `grade/` and
+`build/grade/`, signed off on the next stepping's 10 ps hold uncertainty and
+90 ps transition limit from the start (`signoff/sooke_ft_1000.toml`, with
+the locked limits). Its constraints are the base's with both of the next
+stepping's patches and then the new period. Timed at 1,000 ps, release
+1.2's changed base failed 515 endpoints at SS in six classes, three of them
+at ports (r27). The grade's RTL is release 1.2's with four patches in
+`grade/rtl`: the learn output as two entries selected by a head register,
+so that `lrn_ready` reaches two registers; the response buffer written
+without `rsp_ready`; and a registered copy of `rst_n` for each core unit,
+with the pin kept on the gate enables, the port control registers, READY
+and the register block (r28). The locked bench passes on it at 1.000 ns
+with the same throughput and latency, and so do coverage, the mutants and
+the reset check. Its clock trees are built by its own script
+(`grade/clock_tree.tcl`): regions of at most 960 registers, the gates copied
+into each region, and six to eight cells from the port to a register
+(r29 to r32). Repair alone kept the SLVT share at 4.5%, so no threshold
+swap was needed for timing.
+
+The table gives the best database so far, run r32, whose sign-off ran
+`frozen`, `slack`, `electrical`, `power` and `clocks`, against the changed
+base of release 1.2 from run r26.
+
+| Target | Specification or plan | Speed grade, run r32 | Changed base, run r26 |
+|---|---|---|---|
+| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +6.8 ps at SS, more than +120 ps at TT and FF | 940 MHz: +3.9 ps at SS |
+| Hold | 10 ps uncertainty at SS and FF | +6.8 ps at SS, +7.5 ps at TT, +3.9 ps at FF | 5 ps: +21.6, +15.3, +6.4 ps |
+| Scan shift mode | 200 MHz | setup +2,428 ps at SS | +2,365.6 ps |
+| Maximum transition | 90 ps on signal nets | **16 clock pins over**, worst 195.1 ps at SS | 120 ps: worst 105.1 ps |
+| Outline, pins, pin order | those of the changed base | unchanged (`frozen`) | 210.60 x 140.40 um |
+| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | 7 levels, **299.3 ps**, **90.7 ps** | 12 levels, 335.7 ps, 54.7 ps |
+| Standard-cell power | at most 29.0 mW in the workload | **29.29 mW** (43.62 mW with the macros), clock 5.84 mW | 25.54 mW at 940 MHz |
+| SLVT share | at most 32% of cells | 4.52% | 4.35% |
+| Hold buffers | under 8% of cell area | 1.98% | 1.57% |
+| Throughput, latency | one lookup per cycle, 8 cycles | 1,000,155 ppm, 6 cycles (bench at 1.000 ns) | the same at 1.064 ns |
+| Cells | about 50,000 | 53,040 without taps and fill | 49,702 |
+
+Figures in bold miss their target. Idle power, IR drop, DRC, LVS,
+equivalence and the own checks were not run on r32; run r30, on a die one
+step larger, passed every sign-off check but `frozen`, `electrical` and
+`goals`.
+
+## Targets and results of the 940 MHz part
 
 All figures of release 1.2 come from run r26 (commit bc284ec), which
 repeated the development runs r23 and r24 figure for figure: the sign-off
@@ -87,10 +142,17 @@ the changed base or has a limit of its own.
 
 Closed:
 - Specification, interface datasheet, review table and integration notes in
-  `doc/`, which say for each item how releases 1.1 and 1.2 behave. The
-  design is one flat level, so no flat timing across a hierarchy exists to
-  run.
+  `doc/`, which say for each item how releases 1.1 and 1.2 and the speed
+  grade behave. The design is one flat level, so no flat timing across a
+  hierarchy exists to run.
 - Murphi models of the ordering rules (`make model`, about six minutes).
+- The speed grade's baseline (r27), RTL (r28), constraints, settings, tree
+  script and flow in `grade/`, run by the base flow's stages on
+  `build/grade/`. Its database of r32 meets setup and hold at 1,000 MHz in
+  both modes at SS, TT and FF, keeps the changed base's outline, pins and
+  pin order, and passes `clocks` and `power`; r30 passed equivalence, the
+  `rtl` check, the bench on the netlist, DRC, LVS and IR drop on a die one
+  step larger.
 - RTL, frozen at commit 403716f and changed once, at commit 08d7dae, to
   register the P5 loop's base selects at P4 after the setup miss of r06.
   Release 1.2 changes it by `eco/sooke_ft.sv.patch`, which `make` applies to
@@ -125,6 +187,37 @@ Closed:
   one cell more (r25), so the changed-net routing is kept.
 
 Open:
+- The speed grade does not sign off. Its own tree leaves clock pins over
+  the 90 ps transition limit: 16 pins, up to 195.1 ps, where a region's
+  middle buffers lie far apart (r32), and 4 pins, up to 158 ps, at leaves
+  of the scattered free registers before the wide groups were split (r31).
+  Its standard-cell power is 28.97 mW in r31 and 29.29 mW in r32, against
+  the 29.0 mW goal; the repair for 1,000 MHz costs about 1.7 mW of
+  combinational power over release 1.2's scaled figure. Run r33, with a
+  repeater on every clock wire longer than 45 um, was not finished at this
+  commit.
+- The grade's tree misses its plan: 299.3 ps of mean insertion against 250
+  and 90.7 ps of skew against 40 at SS in r32, because the thin wires make
+  every hop across a region slow and the regions' arrivals spread; `clk`
+  has 7 levels, but `axi_clk` 12, with the crossing padding.
+- Release 2.0 has not been built. Its release run, one `make -j2 signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout, rebuilds the 940 MHz line
+  (120 minutes in r26) and then routes the grade after the next stepping,
+  about three hours in all, which did not fit beside the grade's own
+  development. The grade is signed off in development run r32 only, and the
+  940 MHz line's figures were not repeated after the flow scripts gained
+  the variant settings, the die step, the routing lock and the post-route
+  script choice, which leave its commands unchanged.
+- The grade's learn stream rate is not measured by the locked bench, which
+  also passes with an entry freed one edge later. The Murphi pipeline model
+  keeps release 1.2's credit timing. The later credit return was checked by
+  the bench and by a random test of the learn unit that is not kept (r28).
+- The next stepping's threshold-swap stage crashed on the grade's database
+  inside OpenROAD (`GlobalRouter::addDirtyNet` during `repair_timing
+  -sequence vt_swap`), so the grade ends with the post-route repair (r29).
+- The grade's register block keeps a path from `rst_n` into its `ENTRY_*`
+  load at the `axi_clk` edge one `clk` period after a reset edge, which the
+  interface's command rules need (r28).
 - The equivalence reference of the changed base is the base's synthesis
   with the patched enables (`scripts/fix_netlist.py`), not a full
   synthesis of the patched RTL. Against the full synthesis, whose flat
@@ -164,27 +257,30 @@ Open:
 ## make signoff
 
 `make signoff` rebuilds the base flow, makes the changed base and the next
-stepping's revision from it, writes the hand-off views of the two
-revisions that tape out, and then runs `signoff run` on
-`signoff/sooke_ft.toml` (the base of release 1.1),
-`signoff/sooke_ft_fix.toml` (the changed base) and
-`signoff/sooke_ft_eco.toml` (the next stepping's revision) side by side,
-with the own checks on the three final databases and the reset check on
-the patched RTL and the changed base's netlist. Each part writes its log
-to `build/signoff/`, and the target fails if any part failed.
-`SIGNOFF_FLAGS=--release` applies the release bars. With `make -j2 signoff` the base's part runs while the
-revisions are built. From a clean checkout with an empty build folder it
-took 120.4 minutes on 8 threads on this machine (r26): the base to GDS 52
-minutes, the changed base 20, the next stepping's revision 23 and the
-sign-off of both revisions with their own checks 21, while the base's
-sign-off ran beside the revisions' build.
+stepping's revision from it, builds the speed grade from its RTL, writes
+the hand-off views of the two revisions of the 940 MHz part and of the
+grade, and then runs `signoff run` on `signoff/sooke_ft.toml` (the base of
+release 1.1), `signoff/sooke_ft_fix.toml` (the changed base),
+`signoff/sooke_ft_eco.toml` (the next stepping's revision) and
+`signoff/sooke_ft_1000.toml` (the speed grade), with the own checks on the
+four final databases and the reset check on the patched RTL, the grade's
+RTL and both netlists. Each part writes its log to `build/signoff/`, and the
+target fails if any part failed. `SIGNOFF_FLAGS=--release` applies the
+release bars. With `make -j2 signoff` the base's sign-off and the grade's
+stages up to the clock tree run while the revisions are built. Every stage
+that routes holds the build's routing lock for its whole session
+(`scripts/route_session.sh`, log `build/route.lock.log`), and the grade's
+routing starts once the next stepping's routing stage has ended. Release
+1.2's run took 120.4 minutes (r26); the grade adds about 40 minutes of
+routing and repair and 20 of sign-off after the next stepping's routing,
+from the development runs r31 and r32.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
-`tclsh`, `patch`, Python 3, and the Debian package `rumur` for `make model`. Only `signoff` can
+`tclsh`, `patch`, `flock`, Python 3, and the Debian package `rumur` for `make model`. Only `signoff` can
 sign the design off, and only its SIGNOFF PASS does. Sign-off reads
 run-time copies of the two macro Liberty views without their own power
 tables (`make macro-views`), so that the macros draw exactly the
@@ -194,11 +290,14 @@ specification's 1.5 and 0.9 mW.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on
-`signoff/sooke_ft.toml` and on `signoff/sooke_ft_fix.toml` (the patched RTL
-and bench), the flow through global placement, the floorplan and scan
-check and its bad case, `signoff run --early` on the placed database, and
-the four-state reset check and its bad cases. From a clean clone of commit bc284ec with an empty `HOME` it passed in
-16.2 minutes, while the release 1.2 run shared the machine.
+`signoff/sooke_ft.toml`, on `signoff/sooke_ft_fix.toml` (the patched RTL
+and bench) and on `signoff/sooke_ft_1000.toml` (the grade's RTL at its
+periods), the flow through global placement, the floorplan and scan check
+and its bad case, `signoff run --early` on the placed database, and the
+four-state reset check on the patched RTL and on the grade's RTL, with
+their bad cases. From a clean clone of commit beb2b3c with an empty `HOME`
+it passed all 11 targets in 18.0 minutes, while the grade's routing shared
+the machine.
 
 | Target | What it builds or checks |
 |---|---|
@@ -208,11 +307,15 @@ the four-state reset check and its bad cases. From a clean clone of commit bc284
 | `make fix` | the changed base from the base's final database, in `build/fix/`: the change, repair and routing (`build/fix/change/`), fill and views |
 | `make eco` | the next stepping's revision from the changed base, in `build/eco/`: repair and routing (`build/eco/repair/`, `ECO_ROUTE=changed` by default or `all`), threshold swaps (`build/eco/swap/`), fill and views |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the changed base in `build/handoff/base/` and of the next stepping's revision in `build/handoff/eco/` |
-| `make signoff` | everything above, the sign-off command on the three configurations and the own checks |
+| `make grade-sources`, `grade-synth` to `grade-finish`, `grade` | the grade's patched RTL, constraints and `design.json` in `build/grade/`, and its stages from synthesis to the post-route repair and finish, each a stage of the base flow run with the grade's settings (`grade/settings/`) and tree script |
+| `make grade-handoff` | the grade's views in `build/handoff/grade/` |
+| `make report-grade-baseline` | failing endpoints by class of the changed base under the grade's constraints, one corner a session |
+| `make signoff` | everything above, the sign-off command on the four configurations and the own checks (`signoff-base`, `signoff-revisions`, `signoff-grade`) |
 | `make report-clock-tree`, `report-power-breakdown`, `report-eco-plan` | clock insertion, skew, crossing gap and the tree's structure; standard-cell power by part in the workload; hold and transition counts under the next stepping's limits |
 | `make congestion-map` | the global-route congestion picture of the clock-tree database |
 | `make model` | the two Murphi models |
 | `make check-floorplan`, `check-reset`, `check-reset-netlist`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input (`check-reset-case` covers both reset targets) |
+| `make check-reset-grade`, `check-reset-grade-netlist` | the reset check on the grade's RTL and netlist, with the grade's held registers; `check-reset-grade-case` shows it failing |
 
 Build outputs go to `build/`, which is never committed.
 
@@ -225,6 +328,7 @@ Build outputs go to `build/`, which is never committed.
 | `tb/`, `model/` | testbench (locked from release 1.1 on) and reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage; `flow/settings/` holds their settings by stage |
+| `grade/` | the speed grade: RTL patches, constraint patch, settings, clock tree script, held registers of the reset check, design description script and make rules |
 | `eco/` | the functional ECO (RTL and bench patches, change script, settings, make rules) and the next stepping's constraint patches, repair margins, changed-net routing, threshold-swap stage and make rules |
 | `scripts/`, `tests/` | own checks, their benches and bad cases, and the scripts that write the changed base's `design.json` and equivalence reference |
 | `signoff/` | sign-off configuration and locked limits; the open-items list is `tb/pending` |
