@@ -345,6 +345,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,591
      - 53,040
+   * - r33
+     - 5789f8f
+     - speed grade with repeaters on clock wires over 45 um: 21 clock pins over 90 ps after detailed routing; repair not finished at the record
+     - +0.4 (routed, before repair)
+     - 0.0
+     - -5.4 (FF, before repair)
+     - 0 / 0
+     - 0
+     - not measured
+     - not measured
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

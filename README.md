@@ -29,8 +29,8 @@ is to hold it beside the 940 MHz part, has not been built. The grade meets
 setup and hold at 1,000 MHz in every mode and corner, and its outline,
 pins and pin order are the changed base's (run r32), but 16 clock pins of
 its own tree exceed the 90 ps transition limit, and its standard-cell power
-of 29.29 mW is over the 29.0 mW goal. Run r33 repeats the tree with
-repeaters on the long clock wires (section "Speed grade of 1,000 MHz").
+of 29.29 mW is over the 29.0 mW goal. Repeaters on the long clock wires
+(run r33) left 21 clock pins over the limit after routing.
 
 Both revisions of the 940 MHz part that tape out are **signed off**, and
 release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
@@ -193,9 +193,11 @@ Open:
   of the scattered free registers before the wide groups were split (r31).
   Its standard-cell power is 28.97 mW in r31 and 29.29 mW in r32, against
   the 29.0 mW goal; the repair for 1,000 MHz costs about 1.7 mW of
-  combinational power over release 1.2's scaled figure. Run r33, with a
-  repeater on every clock wire longer than 45 um, was not finished at this
-  commit.
+  combinational power over release 1.2's scaled figure. Run r33 put a
+  repeater on every clock wire longer than 45 um and still had 21 clock
+  pins over the limit after routing, up to 138.7 ps at the repeaters' own
+  inputs: the tree is sized on a placement estimate that is too kind to long
+  clock wires (r33).
 - The grade's tree misses its plan: 299.3 ps of mean insertion against 250
   and 90.7 ps of skew against 40 at SS in r32, because the thin wires make
   every hop across a region slow and the regions' arrivals spread; `clk`
