@@ -1259,10 +1259,12 @@ The grade builds its ``clk`` and ``axi_clk`` trees by its own script
 (``grade/clock_tree.tcl``) in place of the tree builder, whose H-tree
 splits in two at every level. Each clock's registers are split into
 regions of at most 960 registers, each the registers of one gate or free
-registers. A gate with more registers than one region is copied, one copy
-in the middle of each region, on the same enable and test enable, so that
-every copy closes with the gate. The table below gives the cells from the
-port to a register.
+registers. A region that would need more than four middle buffers, or
+whose middle buffers lie more than 80 um apart, lies scattered and is
+halved across its longer side until it does not. A gate with more than one
+region is copied, one copy in the middle of each region, on the same
+enable and test enable, so that every copy closes with the gate. The table
+below gives the cells from the port to a register.
 
 .. list-table::
    :header-rows: 1
@@ -1277,13 +1279,18 @@ port to a register.
      - four centre buffers
    * - Centre
      - BUFx24, a third of the way from the middle towards its regions
-     - the gates of its side
+     - the branch buffers of its side
+   * - Branch
+     - BUFx16f, the first halfway from its centre buffer towards its
+       regions, each further one halfway from the branch buffer before it
+       towards its own
+     - up to three regions within 60 um
    * - Padding
      - none, one or two BUFx12, in a region clocked ahead of the latest
        region of its clock by about one or two buffer delays
      - the gate
    * - Gate
-     - ``ICGx1`` copy, or a BUFx24 for free registers, in the middle of
+     - ``ICGx1`` copy, or a BUFx12 for free registers, in the middle of
        its region
      - the gate buffer
    * - Gate buffer
@@ -1296,12 +1303,14 @@ port to a register.
      - BUFx6f, in the middle of its registers
      - up to 24 registers within 40 um
 
-A register is therefore six to eight cells from its port, with the gate
-counted. The SRAM clock pins hang on chains of BUFx16f, one every 20 um,
-from the nearest middle buffer of the net that they came from. The
-``axi_clk`` tree has the same levels, and its root is padded until the
-crossing registers of the two clocks are clocked within 15 ps of each
-other, as in the 940 MHz part.
+A register is therefore seven to nine cells from its port, with the gate
+counted. The root's and the centre buffers' nets, which cross a large part
+of the die, are routed at twice the width and spacing of each layer. The
+SRAM clock pins hang on chains of BUFx16f, one every 20 um, from the
+nearest middle buffer of the net that they came from. The ``axi_clk`` tree
+has the same levels, and its root is padded until the crossing registers
+of the two clocks are clocked within 15 ps of each other, as in the 940 MHz
+part.
 
 16.5 Results
 ------------

@@ -27,6 +27,16 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
 
+# Port budgets follow the mean clock arrival at the registers, which the
+# constraints measure when they are read, and the stage read them before
+# the parasitics. A variant may read them again on the extracted wires, as
+# sign-off measures them: the speed grade's repair left an input 2.3 ps
+# short of hold at FF otherwise (run r34), where its reference register
+# was one chosen without wires.
+if {$constraints_on_parasitics} {
+  read_constraints
+}
+
 # Without a source of estimates, each net that the repair makes or changes
 # is timed without wire (EST-0027), and its buffers are sized for their pin
 # load alone. With the placement source it gets a Steiner-tree estimate,
@@ -227,6 +237,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/repaired.spef
 foreach corner $corners {
   read_spef -corner $corner $out/repaired.spef
+}
+if {$constraints_on_parasitics} {
+  read_constraints
 }
 timing_summary $out/post_route.txt after
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.txt

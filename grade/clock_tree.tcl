@@ -6,12 +6,16 @@
 # pins are off their nets. A clock's registers are split into regions, each
 # the registers of one gate or free registers. A gate with more registers
 # than one region takes is copied, one copy in the middle of each region,
-# and free registers get a buffer in the place of a gate. The port drives a
-# root buffer beside its pin, and the root a few centre buffers near the
-# middle of the regions, each of which drives the gates on its side. Below each gate, middle buffers and
-# leaf buffers reach the registers in clusters. Every register is five cells
-# from its port, and every net but the centre buffer's spans a region at
-# most, because the thin wires make a long net slow.
+# and free registers get a buffer in the place of a gate. A region that
+# would need more than a few middle buffers lies scattered, and is halved
+# until it does not. The port drives a root buffer beside its pin, and the
+# root a few centre buffers near the middle of the regions, each of which
+# drives the gates on its side. Below each gate, middle buffers and leaf
+# buffers reach the registers in clusters. Every register is six cells from
+# its port, padding aside, and every net but the centre buffer's spans a
+# region at most, because the thin wires make a long net slow. Run r33 put
+# repeaters halfway along long clock wires instead, and still left 21
+# clock pins over the 90 ps limit after routing.
 
 # -----------------------------------------------------------------------------
 # Geometry
@@ -84,14 +88,15 @@ proc add_buffer {master_name name location input} {
   return $output
 }
 
-# Sinks {x y iterm} of one region: middle buffers of at most
-# tree_middle_fanout leaves each on the input, and leaf buffers each on a
-# cluster of at most tree_leaf_size registers. A cluster wider than
-# tree_leaf_span is split, because a far register makes its leaf slow, and
-# a middle buffer's leaves wider than tree_middle_span are split the same
-# way, because free registers lie scattered over the die.
-proc build_region {name input sinks} {
-  global tree_leaf_size tree_leaf_span tree_middle_fanout tree_middle_span tree_middle_buffer tree_leaf_buffer
+# Leaf clusters of one region's sinks {x y iterm}, grouped under middle
+# buffers: a list of groups, each a list of leaves {x y sinks}. A leaf takes
+# at most tree_leaf_size registers, and a cluster wider than tree_leaf_span
+# is split, because a far register makes its leaf slow. A middle buffer
+# takes at most tree_middle_fanout leaves, and a group wider than
+# tree_middle_span is split the same way, because free registers lie
+# scattered over the die.
+proc middle_groups {sinks} {
+  global tree_leaf_size tree_leaf_span tree_middle_fanout tree_middle_span
   set leaf_count [expr {int(ceil(double([llength $sinks]) / $tree_leaf_size))}]
   set leaves     {}
   set pending    [partition $sinks $leaf_count]
@@ -103,7 +108,6 @@ proc build_region {name input sinks} {
       lappend leaves [list {*}[centroid $leaf] $leaf]
     }
   }
-  set leaf_count [llength $leaves]
   set middle_count [expr {int(ceil(double([llength $leaves]) / $tree_middle_fanout))}]
   set groups       {}
   set pending      [partition $leaves $middle_count]
@@ -115,7 +119,13 @@ proc build_region {name input sinks} {
       lappend groups $group
     }
   }
-  set middle_count [llength $groups]
+  return $groups
+}
+
+# Sinks of one region on middle and leaf buffers below the region's input
+proc build_region {name input sinks} {
+  global tree_middle_buffer tree_leaf_buffer
+  set groups [middle_groups $sinks]
   set index 0
   set middle_index 0
   set middles {}
@@ -134,7 +144,31 @@ proc build_region {name input sinks} {
       incr index
     }
   }
-  return [list $middles $leaf_count $middle_count]
+  return [list $middles $index [llength $groups]]
+}
+
+# A clock's registers of one gate or of no gate, as regions: groups of at
+# most one region's size, and a group whose registers need more than
+# tree_region_middles middle buffers is halved across its longer side, and
+# so on. Such a group lies scattered, and in run r32 one gate buffer wired
+# to 10 to 12 middle buffers across up to 180 um left their inputs at up
+# to 195 ps after routing, while every region of at most 6 stayed under
+# the 90 ps limit.
+proc regions_of {sinks} {
+  set regions {}
+  set pending [partition $sinks [region_count $sinks]]
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    set groups [middle_groups $group]
+    set points [lmap middle $groups { centroid $middle }]
+    if {([llength $groups] > $::tree_region_middles || [span $points] > $::tree_region_span * $::dbu) && \
+        [llength $group] > 1} {
+      lappend pending {*}[partition $group 2]
+    } else {
+      lappend regions $group
+    }
+  }
+  return $regions
 }
 
 # Number of regions for a set of registers
@@ -165,8 +199,8 @@ proc register_sinks {net} {
 set branches {}
 
 proc build_clock {port_name} {
-  global block dbu branches tree_root_buffer tree_root_fraction tree_centre_buffer tree_centre_count \
-    tree_gate_cell tree_gate_buffer
+  global block dbu branches tree_copies tree_root_buffer tree_root_fraction tree_centre_buffer tree_centre_count \
+    tree_centre_fraction tree_branch_buffer tree_branch_fanout tree_branch_span tree_branch_fraction
   set port [$block findBTerm $port_name]
   set net  [$port getNet]
   set gates {}
@@ -188,7 +222,7 @@ proc build_clock {port_name} {
   foreach inst $gates {
     [$inst findITerm CLK] disconnect
     set sinks [register_sinks [[$inst findITerm GCLK] getNet]]
-    foreach group [partition $sinks [region_count $sinks]] {
+    foreach group [regions_of $sinks] {
       lappend regions [list {*}[centroid $group] $inst $group]
     }
   }
@@ -196,7 +230,7 @@ proc build_clock {port_name} {
     [lindex $sink 2] disconnect
   }
   if {[llength $free]} {
-    foreach group [partition $free [region_count $free]] {
+    foreach group [regions_of $free] {
       lappend regions [list {*}[centroid $group] "" $group]
     }
   }
@@ -208,59 +242,96 @@ proc build_clock {port_name} {
   set root_location [list [expr {round([$pin_box xCenter] + ($middle_x - [$pin_box xCenter]) * $tree_root_fraction)}] \
                           [expr {round([$pin_box yMin] + ($middle_y - [$pin_box yMin]) * $tree_root_fraction)}]]
   set root [add_buffer $tree_root_buffer clkbuf_${port_name}_root $root_location $net]
-  set gate_master [[ord::get_db] findMaster $tree_gate_cell]
-  set copies {}
+  set tree_copies {}
   set centre_index 0
   foreach direction [partition $regions [expr {min($tree_centre_count, [llength $regions])}]] {
-    # One centre buffer for each group of regions, a third of the way from
-    # the middle towards them
+    # One centre buffer for each group of regions, part of the way from the
+    # middle towards them
     lassign [centroid $direction] group_x group_y
-    set location [list [expr {round($middle_x + ($group_x - $middle_x) / 3.0)}] \
-                       [expr {round($middle_y + ($group_y - $middle_y) / 3.0)}]]
+    set location [list [expr {round($middle_x + ($group_x - $middle_x) * $tree_centre_fraction)}] \
+                       [expr {round($middle_y + ($group_y - $middle_y) * $tree_centre_fraction)}]]
     set centre [add_buffer $tree_centre_buffer clkbuf_${port_name}_centre_$centre_index $location $root]
-    incr centre_index
-    foreach region $direction {
-      lassign $region x y inst group
-      if {$inst eq ""} {
-        set index  [expr {[dict exists $copies free] ? [llength [dict get $copies free]] : 0}]
-        set output [add_buffer $tree_gate_buffer clkbuf_${port_name}_free_$index [list $x $y] $centre]
-        set output [add_buffer $tree_gate_buffer clkbuf_${port_name}_free_${index}_gate [list $x $y] $output]
-        foreach sink $group {
-          [lindex $sink 2] connect $output
-        }
-        set label  ${port_name}_free_$index
-        set gate   [[$output getFirstOutput] getInst]
-        set tree   $net
-        dict lappend copies free $index
+    # Branch buffers below the centre, each on at most tree_branch_fanout
+    # regions within tree_branch_span. With the scattered regions halved, a
+    # clock has some 25 regions, and a centre buffer wired to 7 of them
+    # across a quarter of the die was far over the transition limit on the
+    # estimate. The first branch buffer stands part of the way from the
+    # centre buffer towards its regions, and each further one part of the
+    # way from the branch buffer before it towards its own regions, which
+    # strings them out along the centre buffer's side (runs r34 and r35).
+    set pending [partition $direction [expr {int(ceil(double([llength $direction]) / $tree_branch_fanout))}]]
+    set branch_groups {}
+    while {[llength $pending]} {
+      set pending [lassign $pending branch_group]
+      if {[span $branch_group] > $tree_branch_span * $dbu && [llength $branch_group] > 1} {
+        lappend pending {*}[partition $branch_group 2]
       } else {
-        set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
-        set copy [expr {[dict exists $copies $inst] ? [llength [dict get $copies $inst]] : 0}]
-        set tree [[$inst findITerm GCLK] getNet]
-        if {$copy == 0} {
-          set gate   $inst
-          set output $tree
-          $gate swapMaster $gate_master
-        } else {
-          set gate   [odb::dbInst_create $block $gate_master [$inst getName]_copy_$copy]
-          set output [odb::dbNet_create $block ${name}_copy_${copy}_clk]
-          $output setSigType CLOCK
-          foreach pin {ENA SE} {
-            [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-          }
-          [$gate findITerm GCLK] connect $output
-        }
-        dict lappend copies $inst $copy
-        [$gate findITerm CLK] connect $centre
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        set label  ${name}_$copy
-        set output [add_buffer $tree_gate_buffer clkbuf_${label}_gate [list $x $y] $output]
+        lappend branch_groups $branch_group
       }
-      lappend ::tree_inputs [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]] $group
-      lassign [build_region $label $output $group] middles leaves middle_count
-      dict lappend branches [$tree getName] {*}$middles
-      puts [format "%-36s %5d registers %4d leaves %3d middle buffers" [$gate getName] [llength $group] $leaves $middle_count]
     }
+    set branch_index 0
+    set anchor $location
+    foreach branch_group $branch_groups {
+      lassign [centroid $branch_group] branch_x branch_y
+      set anchor [list [expr {round($branch_x + ([lindex $anchor 0] - $branch_x) * $tree_branch_fraction)}] \
+                       [expr {round($branch_y + ([lindex $anchor 1] - $branch_y) * $tree_branch_fraction)}]]
+      set branch [add_buffer $tree_branch_buffer clkbuf_${port_name}_centre_${centre_index}_branch_$branch_index \
+                    $anchor $centre]
+      incr branch_index
+      build_branch $port_name $branch $branch_group
+    }
+    incr centre_index
+  }
+}
+
+# Regions {x y gate sinks} of one branch buffer: each gate, copied where it
+# has several regions, or a buffer in the place of a gate for free
+# registers, with a gate buffer, middle and leaf buffers below it
+proc build_branch {port_name driver regions} {
+  global block branches tree_copies tree_gate_cell tree_gate_buffer tree_free_buffer
+  set net [[$block findBTerm $port_name] getNet]
+  set gate_master [[ord::get_db] findMaster $tree_gate_cell]
+  foreach region $regions {
+    lassign $region x y inst group
+    if {$inst eq ""} {
+      set index  [expr {[dict exists $tree_copies free] ? [llength [dict get $tree_copies free]] : 0}]
+      set output [add_buffer $tree_free_buffer clkbuf_${port_name}_free_$index [list $x $y] $driver]
+      set output [add_buffer $tree_gate_buffer clkbuf_${port_name}_free_${index}_gate [list $x $y] $output]
+      foreach sink $group {
+        [lindex $sink 2] connect $output
+      }
+      set label  ${port_name}_free_$index
+      set gate   [[$output getFirstOutput] getInst]
+      set tree   $net
+      dict lappend tree_copies free $index
+    } else {
+      set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
+      set copy [expr {[dict exists $tree_copies $inst] ? [llength [dict get $tree_copies $inst]] : 0}]
+      set tree [[$inst findITerm GCLK] getNet]
+      if {$copy == 0} {
+        set gate   $inst
+        set output $tree
+        $gate swapMaster $gate_master
+      } else {
+        set gate   [odb::dbInst_create $block $gate_master [$inst getName]_copy_$copy]
+        set output [odb::dbNet_create $block ${name}_copy_${copy}_clk]
+        $output setSigType CLOCK
+        foreach pin {ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $output
+      }
+      dict lappend tree_copies $inst $copy
+      [$gate findITerm CLK] connect $driver
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set label  ${name}_$copy
+      set output [add_buffer $tree_gate_buffer clkbuf_${label}_gate [list $x $y] $output]
+    }
+    lappend ::tree_inputs [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]] $group
+    lassign [build_region $label $output $group] middles leaves middle_count
+    dict lappend branches [$tree getName] {*}$middles
+    puts [format "%-36s %5d registers %4d leaves %3d middle buffers" [$gate getName] [llength $group] $leaves $middle_count]
   }
 }
 
@@ -269,33 +340,22 @@ build_clock clk
 build_clock axi_clk
 
 # -----------------------------------------------------------------------------
-# Repeaters
+# Wide wires
 # -----------------------------------------------------------------------------
 
-# A load farther than tree_max_wire from the buffer that drives it gets a
-# repeater halfway, because the thin wires slow the edge beyond the 90 ps
-# limit at about 60 um. Registers sit within a leaf's span and are left out.
-set repeaters 0
+# The root's and the centre buffers' nets cross a large part of the die with
+# few loads. In run r34 the root's net, 80 um to its far centre buffers,
+# left those inputs at 97 to 99 ps after routing, over the 90 ps limit, so
+# these nets route at twice the width and spacing, which halves their wire
+# resistance.
+create_ndr -name clock_wide -width $tree_wide_factor -spacing $tree_wide_factor
+set wide_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [pin_location $driver] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-    if {[$master isBlock]} continue
-    lassign [pin_location $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $tree_max_wire * $dbu} continue
-    set halfway [list [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]]
-    set output  [add_buffer $tree_repeater_buffer clkbuf_repeater_$repeaters $halfway $net]
-    $iterm disconnect
-    $iterm connect $output
-    incr repeaters
-  }
+  if {![regexp {^clkbuf_[a-z_]+_(root|centre_\d+)_clk$} [$net getName]]} continue
+  assign_ndr -ndr clock_wide -net [$net getName]
+  incr wide_nets
 }
-puts "clock repeaters $repeaters"
+puts "clock nets on wide wires $wide_nets"
 
 # -----------------------------------------------------------------------------
 # Balance

@@ -355,6 +355,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - not measured
      - not measured
+   * - r34
+     - 3243875 with the tree script and settings of the next commit, less its wide clock wires, transition target and constraints read after extraction
+     - speed grade with compact regions and branch buffers: 2 clock pins over 90 ps (root's net), hold -2.3 ps at FF, power 29.72 mW
+     - +6.2
+     - 0.0
+     - -2.3 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,587
+     - 52,762
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

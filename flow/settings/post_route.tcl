@@ -13,3 +13,8 @@ set new_net_parasitics none
 # With 1 the clock nets keep their routed wires, and only signal nets are
 # routed again
 set keep_clock_wires  0
+
+# Whether the stage reads the constraints again once the extracted
+# parasitics are in, so that the port budgets' mean clock arrival is
+# measured on the routed wires (eco/repair_changed.tcl)
+set constraints_on_parasitics 0

@@ -12,3 +12,8 @@ set keep_clock_wires   1
 # Routing the changed nets cost up to 9 ps of the repair's setup margin
 # (run r31)
 set setup_margin       14
+
+# The port budgets' mean clock arrival is measured on the extracted wires,
+# as sign-off measures it: measured without them, the repair left an input
+# 2.3 ps short of hold at FF (run r34)
+set constraints_on_parasitics 1
