@@ -1274,8 +1274,8 @@ below gives the cells from the port to a register.
      - Cell and place
      - Load
    * - Root
-     - BUFx24, halfway from the clock pin to the middle of the
-       regions
+     - BUFx24, three quarters of the way from the clock pin to the middle
+       of the regions
      - four centre buffers
    * - Centre
      - BUFx24, a third of the way from the middle towards its regions
@@ -1304,9 +1304,7 @@ below gives the cells from the port to a register.
      - up to 24 registers within 40 um
 
 A register is therefore seven to nine cells from its port, with the gate
-counted. The root's and the centre buffers' nets, which cross a large part
-of the die, are routed at twice the width and spacing of each layer. The
-SRAM clock pins hang on chains of BUFx16f, one every 20 um, from the
+counted. The SRAM clock pins hang on chains of BUFx16f, one every 20 um, from the
 nearest middle buffer of the net that they came from. The ``axi_clk`` tree
 has the same levels, and its root is padded until the crossing registers
 of the two clocks are clocked within 15 ps of each other, as in the 940 MHz

@@ -235,8 +235,11 @@ proc build_clock {port_name} {
     }
   }
 
-  # Root halfway from the pin to the middle of the regions, so that
-  # neither the port's wire nor the root's is long enough to slow its edge
+  # Root part of the way from the pin to the middle of the regions, so
+  # that neither the port's wire nor the root's is long enough to slow its
+  # edge. Halfway (runs r29 to r34), the root's net to the two west centre
+  # buffers ran about 80 um, and their inputs saw 97 to 99 ps after routing
+  # (r34); the port's net has a single load.
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   lassign [centroid $regions] middle_x middle_y
   set root_location [list [expr {round([$pin_box xCenter] + ($middle_x - [$pin_box xCenter]) * $tree_root_fraction)}] \
@@ -338,24 +341,6 @@ proc build_branch {port_name driver regions} {
 set tree_inputs {}
 build_clock clk
 build_clock axi_clk
-
-# -----------------------------------------------------------------------------
-# Wide wires
-# -----------------------------------------------------------------------------
-
-# The root's and the centre buffers' nets cross a large part of the die with
-# few loads. In run r34 the root's net, 80 um to its far centre buffers,
-# left those inputs at 97 to 99 ps after routing, over the 90 ps limit, so
-# these nets route at twice the width and spacing, which halves their wire
-# resistance.
-create_ndr -name clock_wide -width $tree_wide_factor -spacing $tree_wide_factor
-set wide_nets 0
-foreach net [$block getNets] {
-  if {![regexp {^clkbuf_[a-z_]+_(root|centre_\d+)_clk$} [$net getName]]} continue
-  assign_ndr -ndr clock_wide -net [$net getName]
-  incr wide_nets
-}
-puts "clock nets on wide wires $wide_nets"
 
 # -----------------------------------------------------------------------------
 # Balance

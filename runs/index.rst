@@ -365,6 +365,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,587
      - 52,762
+   * - r35
+     - aa8296f
+     - speed grade with wide root and centre wires: detailed routing stopped after 55 minutes with 15 ``Rect Only`` violations of the wide wires
+     - +8.1 (clock tree)
+     - 0.0
+     - +4.0 (FF, clock tree)
+     - 0 / 0
+     - 15 (stopped)
+     - 7,411 (clock tree)
+     - not measured
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

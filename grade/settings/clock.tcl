@@ -9,7 +9,7 @@
 # the ICGx1 of the 940 MHz part, which drives only its gate buffer. BUFx8 leaves left standard-cell power 0.2 mW
 # over its goal (run r30), so the leaves are the 940 MHz part's BUFx6f.
 set tree_root_buffer    BUFx24_ASAP7_75t_L
-set tree_root_fraction  0.5
+set tree_root_fraction  0.75
 set tree_centre_buffer  BUFx24_ASAP7_75t_L
 set tree_centre_count   4
 set tree_centre_fraction 0.333
@@ -31,10 +31,6 @@ set tree_middle_fanout  10
 set tree_middle_span    50.0
 set tree_region_middles 4
 set tree_region_span    80.0
-
-# Width and spacing of the root's and centre buffers' nets, as a multiple of
-# each layer's own
-set tree_wide_factor    *2
 
 # SRAM chains start at the nearest middle buffer. A BUFx12 at the end of a
 # chain gave a counter bank's two clock pins 100 ps (run r31).
