@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-function-fix ci-function-grade ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route post-route-2 finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
 all: finish
@@ -95,6 +95,9 @@ POST_ROUTE_SCRIPT ?= flow/post_route.tcl
 $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/extract.tcl $(POST_ROUTE_SCRIPT) eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route),$(SETTINGS) CORNERS=$(CORNERS) POST_ROUTE_SCRIPT=$(POST_ROUTE_SCRIPT))
 
+$(BUILD)/post_route_2/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/post_route/repaired.spef $(POST_ROUTE_SCRIPT) eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route) $(POST_ROUTE_2_SETTINGS),$(SETTINGS) CORNERS=$(CORNERS) POST_ROUTE_SCRIPT=$(POST_ROUTE_SCRIPT) POST_ROUTE_2_SETTINGS=$(POST_ROUTE_2_SETTINGS))
+
 $(BUILD)/finish/inputs.sha: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
@@ -110,6 +113,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 post-route: $(BUILD)/post_route/$(DESIGN).odb
+post-route-2: $(BUILD)/post_route_2/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -140,6 +144,13 @@ $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef STAGE_DIR=$(@D) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(@D)/extract.log flow/extract.tcl
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb SPEF_FILE=$(@D)/routed.spef $(BACK_END) $(ROUTE_STAGE) $(POST_ROUTE_SCRIPT)
+
+# A second round of the same repair on the first round's routed and
+# extracted database, for a variant whose repaired nets, timed on an
+# estimate, came out over a limit once routed
+$(BUILD)/post_route_2/$(DESIGN).odb: $(BUILD)/post_route_2/inputs.sha
+	INPUT_DB=$(BUILD)/post_route/$(DESIGN).odb SPEF_FILE=$(BUILD)/post_route/repaired.spef $(BACK_END) \
+	  $(if $(POST_ROUTE_2_SETTINGS),REPAIR_SETTINGS=$(POST_ROUTE_2_SETTINGS)) $(ROUTE_STAGE) $(POST_ROUTE_SCRIPT)
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
@@ -211,7 +222,7 @@ check-floorplan-case: $(BUILD)/global/$(DESIGN).odb
 ci-flow: global-place check-floorplan
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route post_route finish cases)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route post_route post_route_2 finish cases)
 
 # -----------------------------------------------------------------------------
 # Sign-off

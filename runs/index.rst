@@ -375,6 +375,26 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 15 (stopped)
      - 7,411 (clock tree)
      - not measured
+   * - r36
+     - 843f851
+     - speed grade with the root moved: no clock pin over 90 ps after routing, 6 data pins 1.4 to 3.5 ps over after the post-route repair; not signed off in development
+     - +9.3 (flow)
+     - 0.0
+     - +4.0 (FF, flow)
+     - 0 / 0
+     - 0
+     - not measured
+     - not measured
+   * - r37
+     - 843f851 with the second post-route round of the next commit, without its settings file
+     - speed grade, second post-route round with start cells kept: the same 6 data pins over 90 ps, worst 92.9 ps; not signed off
+     - +13.1 (flow)
+     - 0.0
+     - +4.1 (FF, flow)
+     - 0 / 0
+     - 0
+     - not measured
+     - not measured
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only
