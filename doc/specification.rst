@@ -1313,9 +1313,10 @@ part.
 16.5 Results
 ------------
 
-The table below gives the grade's best database so far against the plan.
-The grade is not yet signed off: its own tree leaves clock pins over the
-transition limit, and its standard-cell power is over its goal.
+The table below gives the grade's latest database against the plan. The
+grade is not yet signed off: one data pin is over the transition limit,
+and its standard-cell power is over its goal. Both stand in the open-items
+list.
 
 .. list-table::
    :header-rows: 1
@@ -1323,27 +1324,29 @@ transition limit, and its standard-cell power is over its goal.
 
    * - Item
      - Plan or limit
-     - Run r32
+     - Run r38
    * - Setup at SS, TT and FF, both modes
      - met
-     - met, +6.8 ps at SS
+     - met, +15.0 ps at SS
    * - Hold at SS, TT and FF, 10 ps uncertainty
      - met
      - met, +3.9 ps at FF
-   * - Clock pins over 90 ps
+   * - Pins over 90 ps
      - none
-     - 16, up to 195.1 ps
+     - one data pin, 91.4 ps at SS; no clock pin (worst 84.1 ps)
    * - ``clk`` levels, mean insertion and skew at SS
      - 8, 250 ps, 40 ps
-     - 7, 299.3 ps, 90.7 ps
+     - 9, 291.1 ps, 69.1 ps
    * - Standard-cell power in the workload
      - at most 29.0 mW
-     - 29.29 mW
+     - 29.54 mW, 6.32 mW of it in the clock network
    * - SLVT share and hold-buffer area
      - at most 32% and under 8%
-     - 4.52% and 1.98%
+     - 4.19% and 1.84%
 
 Every long hop of the tree is slowed by its wire, so the mean insertion
-stays near 300 ps, and the arrivals of the regions spread by up to 90 ps,
-which the padding of whole regions does not remove. Release 1.2's tree,
-with twice the levels, had 335.7 ps and 54.7 ps.
+stays near 290 ps, and the regions' arrivals still spread by up to 70 ps
+after the padding of whole regions. Halving the scattered regions and the
+branch level, which cured the transition misses of the tree's long nets,
+added a level and about 0.5 mW of clock power (runs r34 and r38). Release
+1.2's tree had 335.7 ps of mean insertion and 54.7 ps of skew.

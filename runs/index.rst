@@ -395,6 +395,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - not measured
      - not measured
+   * - r38
+     - 0b4db9a
+     - speed grade, second post-route round with resized cells freed: ``frozen``, ``slack``, ``clocks`` and ``power`` pass; 1 data pin at 91.4 ps; power 29.54 mW against the 29.0 mW goal
+     - +15.0
+     - 0.0
+     - +3.9 (FF, 10 ps uncertainty)
+     - 0 / 0
+     - 0
+     - 7,527
+     - 52,152
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -25,12 +25,11 @@ nets routed, every other wire kept). The current stepping tapes out on this
 changed base; the next stepping's revision is rebuilt from it.
 
 The 1,000 MHz speed grade is **not signed off** yet, and release 2.0, which
-is to hold it beside the 940 MHz part, has not been built. The grade meets
-setup and hold at 1,000 MHz in every mode and corner, and its outline,
-pins and pin order are the changed base's (run r32), but 16 clock pins of
-its own tree exceed the 90 ps transition limit, and its standard-cell power
-of 29.29 mW is over the 29.0 mW goal. Repeaters on the long clock wires
-(run r33) left 21 clock pins over the limit after routing.
+is to hold it beside the 940 MHz part, has not been released. The grade
+meets setup and hold at 1,000 MHz in every mode and corner, keeps the
+changed base's outline, pins and pin order, and XXSTATUS. Its standard-cell
+power in the workload, XXPOWER mW, is over the 29.0 mW goal, which stands
+in `tb/pending`. A release run of commit 843f851 (run r39) XXRELEASE.
 
 Both revisions of the 940 MHz part that tape out are **signed off**, and
 release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
@@ -61,33 +60,37 @@ with the pin kept on the gate enables, the port control registers, READY
 and the register block (r28). The locked bench passes on it at 1.000 ns
 with the same throughput and latency, and so do coverage, the mutants and
 the reset check. Its clock trees are built by its own script
-(`grade/clock_tree.tcl`): regions of at most 960 registers, the gates copied
-into each region, and six to eight cells from the port to a register
-(r29 to r32). Repair alone kept the SLVT share at 4.5%, so no threshold
-swap was needed for timing.
+(`grade/clock_tree.tcl`): regions of at most 960 registers, halved where
+their registers lie scattered, the gates copied into each region, branch
+buffers under four centre buffers, and seven to nine cells from the port
+to a register (r34 to r38). Its last misses are mended on the routed
+database by two rounds of the next stepping's post-route repair, the
+second on the first's extracted wires (r38). Repair alone kept the SLVT
+share at 4.19%, so no threshold swap was needed for timing.
 
-The table gives the best database so far, run r32, whose sign-off ran
-`frozen`, `slack`, `electrical`, `power` and `clocks`, against the changed
-base of release 1.2 from run r26.
+The table gives the latest database, run r38, whose sign-off ran `frozen`,
+`slack`, `electrical`, `power` and `clocks`, with the own clock tree report
+and cell-mix check, against the changed base of release 1.2 from run r26.
 
-| Target | Specification or plan | Speed grade, run r32 | Changed base, run r26 |
+| Target | Specification or plan | Speed grade, run r38 | Changed base, run r26 |
 |---|---|---|---|
-| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +6.8 ps at SS, more than +120 ps at TT and FF | 940 MHz: +3.9 ps at SS |
-| Hold | 10 ps uncertainty at SS and FF | +6.8 ps at SS, +7.5 ps at TT, +3.9 ps at FF | 5 ps: +21.6, +15.3, +6.4 ps |
-| Scan shift mode | 200 MHz | setup +2,428 ps at SS | +2,365.6 ps |
-| Maximum transition | 90 ps on signal nets | **16 clock pins over**, worst 195.1 ps at SS | 120 ps: worst 105.1 ps |
+| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +15.0 ps at SS, +158.2 ps at TT, +223.9 ps at FF | 940 MHz: +3.9 ps at SS |
+| Hold | 10 ps uncertainty at SS and FF | +19.4 ps at SS, +10.1 ps at TT, +3.9 ps at FF | 5 ps: +21.6, +15.3, +6.4 ps |
+| Scan shift mode | 200 MHz | setup +2,421.5 ps at SS | +2,365.6 ps |
+| Maximum transition | 90 ps on signal nets | **one data pin over**, 91.4 ps at SS; no clock pin over (worst 84.1 ps) | 120 ps: worst 105.1 ps |
+| Clock transition | 60 ps at registers' clock pins, TT | 43.1 ps at worst | 41.9 ps |
 | Outline, pins, pin order | those of the changed base | unchanged (`frozen`) | 210.60 x 140.40 um |
-| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | 7 levels, **299.3 ps**, **90.7 ps** | 12 levels, 335.7 ps, 54.7 ps |
-| Standard-cell power | at most 29.0 mW in the workload | **29.29 mW** (43.62 mW with the macros), clock 5.84 mW | 25.54 mW at 940 MHz |
-| SLVT share | at most 32% of cells | 4.52% | 4.35% |
-| Hold buffers | under 8% of cell area | 1.98% | 1.57% |
-| Throughput, latency | one lookup per cycle, 8 cycles | 1,000,155 ppm, 6 cycles (bench at 1.000 ns) | the same at 1.064 ns |
-| Cells | about 50,000 | 53,040 without taps and fill | 49,702 |
+| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | **9 levels**, **291.1 ps**, **69.1 ps** (`scripts/clock_tree.tcl`) | 12 levels, 335.7 ps, 54.7 ps |
+| Standard-cell power | at most 29.0 mW in the workload | **29.54 mW** (43.88 mW with the macros), clock 6.32 mW | 25.50 mW at 940 MHz |
+| SLVT share | at most 32% of cells | 4.19% (`scripts/cell_mix.tcl`) | 4.35% |
+| Hold buffers | under 8% of cell area | 1.84% (1,895 buffers) | 1.57% |
+| Throughput, latency | one lookup per cycle, 8 cycles | 1,000,155 ppm, 6 cycles (bench at 1.000 ns, run r28) | the same at 1.064 ns |
+| Cells | about 50,000 | 52,152 without taps and fill, 7,527.2 um2 | 49,702, 7,210.2 um2 |
 
-Figures in bold miss their target. Idle power, IR drop, DRC, LVS,
-equivalence and the own checks were not run on r32; run r30, on a die one
-step larger, passed every sign-off check but `frozen`, `electrical` and
-`goals`.
+Figures in bold miss their target; the transition miss and the power goal
+stand in `tb/pending`. Idle power, IR drop, DRC, LVS, equivalence and the
+own checks other than the tree report and the cell mix were not run on
+r38. XXRELEASEGRADE
 
 ## Targets and results of the 940 MHz part
 
@@ -148,11 +151,13 @@ Closed:
 - Murphi models of the ordering rules (`make model`, about six minutes).
 - The speed grade's baseline (r27), RTL (r28), constraints, settings, tree
   script and flow in `grade/`, run by the base flow's stages on
-  `build/grade/`. Its database of r32 meets setup and hold at 1,000 MHz in
+  `build/grade/`. Its database of r38 meets setup and hold at 1,000 MHz in
   both modes at SS, TT and FF, keeps the changed base's outline, pins and
-  pin order, and passes `clocks` and `power`; r30 passed equivalence, the
-  `rtl` check, the bench on the netlist, DRC, LVS and IR drop on a die one
-  step larger.
+  pin order, passes `clocks` and `power`, and has no clock pin over the
+  transition limit. Its post-route repair
+  reads the port budgets on the extracted wires, as sign-off measures
+  them, which mended a 2.3 ps hold miss at FF behind the input ports (r34,
+  r36). XXCLOSEDRELEASE
 - RTL, frozen at commit 403716f and changed once, at commit 08d7dae, to
   register the P5 loop's base selects at P4 after the setup miss of r06.
   Release 1.2 changes it by `eco/sooke_ft.sv.patch`, which `make` applies to
@@ -187,29 +192,31 @@ Closed:
   one cell more (r25), so the changed-net routing is kept.
 
 Open:
-- The speed grade does not sign off. Its own tree leaves clock pins over
-  the 90 ps transition limit: 16 pins, up to 195.1 ps, where a region's
-  middle buffers lie far apart (r32), and 4 pins, up to 158 ps, at leaves
-  of the scattered free registers before the wide groups were split (r31).
-  Its standard-cell power is 28.97 mW in r31 and 29.29 mW in r32, against
-  the 29.0 mW goal; the repair for 1,000 MHz costs about 1.7 mW of
-  combinational power over release 1.2's scaled figure. Run r33 put a
-  repeater on every clock wire longer than 45 um and still had 21 clock
-  pins over the limit after routing, up to 138.7 ps at the repeaters' own
-  inputs: the tree is sized on a placement estimate that is too kind to long
-  clock wires (r33).
-- The grade's tree misses its plan: 299.3 ps of mean insertion against 250
-  and 90.7 ps of skew against 40 at SS in r32, because the thin wires make
-  every hop across a region slow and the regions' arrivals spread; `clk`
-  has 7 levels, but `axi_clk` 12, with the crossing padding.
-- Release 2.0 has not been built. Its release run, one `make -j2 signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, rebuilds the 940 MHz line
-  (120 minutes in r26) and then routes the grade after the next stepping,
-  about three hours in all, which did not fit beside the grade's own
-  development. The grade is signed off in development run r32 only, and the
-  940 MHz line's figures were not repeated after the flow scripts gained
-  the variant settings, the die step, the routing lock and the post-route
-  script choice, which leave its commands unchanged.
+- The speed grade does not sign off (run r38). One data pin,
+  `load_slew31078/A`, is 1.4 ps over the 90 ps limit at SS: the far end of
+  a long wire behind a BUFx6f of the placement repair, which neither
+  post-route round mends on its own timing. A scripted ECO on the routed
+  database is the next step. Its standard-cell power is 29.54 mW against
+  the 29.0 mW goal: the designed tree draws 6.32 mW, of which the gates,
+  gate buffers and branch buffers of the halved regions take 0.77 mW
+  against 0.34 mW in r32 (29.29 mW), and the base's 84 ps transition
+  target in every repair gave back only 0.21 mW of combinational power
+  (r38, r34). A larger gate cell driving the middle buffers directly would
+  take a cell and a level out of every region; it has not been tried. Both
+  items stand in `tb/pending`.
+- The grade's tree misses its plan: 9 levels against 8, 291.1 ps of mean
+  insertion against 250 and 69.1 ps of skew against 40 at SS (r38),
+  because every long hop is slowed by its wire and the regions' arrivals
+  spread after the padding of whole regions. `axi_clk` has 11 levels with
+  the crossing padding. Run r32's tree had 7 levels and 90.7 ps of skew but
+  16 clock pins over the transition limit.
+- Release 2.0 has not been released. XXRELEASEOPEN
+- The flow's placement estimate times clock wires with M5's resistance,
+  which read 69 ps where the routed wire gave 138.7 ps (r33); the grade's
+  tree variants were judged on a second estimate with the kit's clock wire
+  values, which read r32's routed misses at 1.3 to 2.7 times their value
+  (r34). Double-width root and centre wires left 15 `Rect Only` violations
+  that the router did not clear (r35).
 - The grade's learn stream rate is not measured by the locked bench, which
   also passes with an entry freed one edge later. The Murphi pipeline model
   keeps release 1.2's credit timing. The later credit return was checked by
@@ -304,12 +311,12 @@ the machine.
 | Target | What it builds or checks |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages of release 1.1, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
-| `make post-route` | repair of the routed base database on its extracted parasitics (not part of the base, see r11) |
+| `make post-route`, `post-route-2` | repair of the routed base database on its extracted parasitics (not part of the base, see r11), and a second round on the first's result |
 | `make fix-sources`, `fix-synth`, `fix-reference` | the patched RTL, bench and `design.json` in `build/fix/`; a synthesis of the patched RTL; the equivalence reference |
 | `make fix` | the changed base from the base's final database, in `build/fix/`: the change, repair and routing (`build/fix/change/`), fill and views |
 | `make eco` | the next stepping's revision from the changed base, in `build/eco/`: repair and routing (`build/eco/repair/`, `ECO_ROUTE=changed` by default or `all`), threshold swaps (`build/eco/swap/`), fill and views |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the changed base in `build/handoff/base/` and of the next stepping's revision in `build/handoff/eco/` |
-| `make grade-sources`, `grade-synth` to `grade-finish`, `grade` | the grade's patched RTL, constraints and `design.json` in `build/grade/`, and its stages from synthesis to the post-route repair and finish, each a stage of the base flow run with the grade's settings (`grade/settings/`) and tree script |
+| `make grade-sources`, `grade-synth` to `grade-finish`, `grade` | the grade's patched RTL, constraints and `design.json` in `build/grade/`, and its stages from synthesis to the two post-route repair rounds (`grade-post-route`, `grade-post-route-2`) and finish, each a stage of the base flow run with the grade's settings (`grade/settings/`) and tree script |
 | `make grade-handoff` | the grade's views in `build/handoff/grade/` |
 | `make report-grade-baseline` | failing endpoints by class of the changed base under the grade's constraints, one corner a session |
 | `make signoff` | everything above, the sign-off command on the four configurations and the own checks (`signoff-base`, `signoff-revisions`, `signoff-grade`) |
