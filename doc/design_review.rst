@@ -279,8 +279,9 @@ the form of section 1.
        and changed the same way.
      - Baseline r27 lists all three classes. Bench, coverage, mutants and
        the reset check with its directed case on the grade's RTL (r28).
-       The reset check on the grade's netlist did not build in r30 and has
-       not run since
+       The reset check on the grade's netlist, which did not build in r30,
+       passed with its directed case in the release run r39 (r36's
+       database)
    * - G2
      - Constraints that differ from the 940 MHz part's by the periods alone
        keep 5 ps of hold uncertainty and 120 ps of transition, so every
@@ -314,6 +315,8 @@ the form of section 1.
        routing lock for its whole life (``scripts/route_session.sh``), and
        in a sign-off build the grade's routing waits for the next
        stepping's routing stage to end.
-     - The lock log of the development runs r29 to r33
-       (``build/route.lock.log``). The release build, whose record is to
-       give each session's start and end, has not run
+     - The lock log of the development runs r29 to r38
+       (``build/route.lock.log``), and of the release run r39 of commit
+       843f851, whose record gives each session's start and end: the
+       grade's routing began one second after the next stepping's session
+       ended, and no two sessions overlapped

@@ -405,6 +405,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,527
      - 52,152
+   * - r39
+     - 843f851
+     - release run, release bars: ``sooke_ft``, ``sooke_ft_fix`` and ``sooke_ft_eco`` SIGNOFF PASS with every recorded figure repeated; ``sooke_ft_1000`` (r36's database) SIGNOFF FAIL on electrical (6 pins), goals (29.54 mW) and record; grade idle power 43.9%; 171.7 minutes
+     - +9.3 (grade)
+     - 0.0
+     - +3.7 (grade, FF)
+     - 0 / 0
+     - 0
+     - 7,527 (grade)
+     - 52,149 (grade)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

@@ -27,9 +27,17 @@ changed base; the next stepping's revision is rebuilt from it.
 The 1,000 MHz speed grade is **not signed off** yet, and release 2.0, which
 is to hold it beside the 940 MHz part, has not been released. The grade
 meets setup and hold at 1,000 MHz in every mode and corner, keeps the
-changed base's outline, pins and pin order, and XXSTATUS. Its standard-cell
-power in the workload, XXPOWER mW, is over the 29.0 mW goal, which stands
-in `tb/pending`. A release run of commit 843f851 (run r39) XXRELEASE.
+changed base's outline, pins and pin order, and has no clock pin over the
+90 ps transition limit (run r38). One data pin is 1.4 ps over that limit,
+and its standard-cell power in the workload, 29.54 mW, is over the 29.0 mW
+goal; both stand in `tb/pending`. A release run of commit 843f851 (run
+r39), the grade of run r36, gave `SIGNOFF PASS` under the release bars on
+all three configurations of the 940 MHz part with every recorded figure
+repeated, and on the grade `SIGNOFF FAIL` on `electrical` (six data
+pins up to 93.5 ps, which the later second post-route round cut to one),
+`goals` (power) and `record` (no recorded row), every other check passing. Its own checks found the
+grade's idle power at 43.9% of full load against the 15% limit, which no
+earlier run had measured; the cause is not yet known.
 
 Both revisions of the 940 MHz part that tape out are **signed off**, and
 release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
@@ -90,7 +98,10 @@ and cell-mix check, against the changed base of release 1.2 from run r26.
 Figures in bold miss their target; the transition miss and the power goal
 stand in `tb/pending`. Idle power, IR drop, DRC, LVS, equivalence and the
 own checks other than the tree report and the cell mix were not run on
-r38. XXRELEASEGRADE
+r38; they ran on r36's database in the release run r39 (of commit
+843f851, one post-route round), where every sign-off check but
+`electrical` (six pins), `goals` and `record` (no recorded row yet) passed, the reset check passed on the
+grade's RTL and netlist, and the idle-power check failed (43.9%).
 
 ## Targets and results of the 940 MHz part
 
@@ -157,7 +168,10 @@ Closed:
   transition limit. Its post-route repair
   reads the port budgets on the extracted wires, as sign-off measures
   them, which mended a 2.3 ps hold miss at FF behind the input ports (r34,
-  r36). XXCLOSEDRELEASE
+  r36). On r36's database the release run r39 passed every sign-off check
+  but `electrical`, `goals` and `record`, which has no recorded row, among them equivalence, the `rtl` check, the
+  bench on the netlist, DRC, LVS and IR drop, and the reset check on the
+  grade's RTL and netlist.
 - RTL, frozen at commit 403716f and changed once, at commit 08d7dae, to
   register the P5 loop's base selects at P4 after the setup miss of r06.
   Release 1.2 changes it by `eco/sooke_ft.sv.patch`, which `make` applies to
@@ -167,14 +181,16 @@ Closed:
   passes all 12 runs on the patched RTL and on both netlists.
 - The base revision of release 1.1 (`make finish`), rebuilt by `make` from
   the unchanged RTL and flow, `SIGNOFF PASS` under the release bars with
-  every recorded figure repeated (r26, as r21).
+  every recorded figure repeated (r26, as r21, and again in r39 at commit
+  843f851).
 - The changed base (`make fix`, `eco/fix.tcl`): the reset term copied into
   the routed base as an inverter, three OR gates at the three gates' enable
   pins (the learn gate has a clone) and three buffers that design repair
   added, placed with every start cell locked and routed with every other
   wire kept. Its sign-off configuration `signoff/sooke_ft_fix.toml` holds
   the locked limits, a frozen table and goals on the change's cells and
-  power. `SIGNOFF PASS` under the release bars (r26; development run r23).
+  power. `SIGNOFF PASS` under the release bars (r26, r39; development run
+  r23).
 - The four-state reset check's directed case, which sets both valids to 1
   behind both gates closed and needs both at 0 after the first edge, on the
   patched RTL and on the changed base's netlist; `make check-reset-case`
@@ -187,7 +203,7 @@ Closed:
   such a net's kept wire had been split by the base's router at a vertex
   inside the pin, on the edge between two router workers (r24).
   `SIGNOFF PASS` under the release bars with 1,193 nets rerouted, against
-  49,991 in release 1.1 (r26). Routed the present way, every signal net
+  49,991 in release 1.1 (r26, r39). Routed the present way, every signal net
   again, the same revision also signs off, with 38,597 nets rerouted and
   one cell more (r25), so the changed-net routing is kept.
 
@@ -210,7 +226,19 @@ Open:
   spread after the padding of whole regions. `axi_clk` has 11 levels with
   the crossing padding. Run r32's tree had 7 levels and 90.7 ps of skew but
   16 clock pins over the transition limit.
-- Release 2.0 has not been released. XXRELEASEOPEN
+- Release 2.0 has not been released. The release run r39 of commit
+  843f851 built the 940 MHz line and the grade in one `make -j2 signoff
+  NUM_THREADS=8 SIGNOFF_FLAGS=--release` from an empty build folder and
+  signed off the three 940 MHz configurations with every recorded figure
+  repeated, but its grade, r36's database, fails `electrical` and `goals`.
+  A release from the grade's present commit has not run.
+- The grade's idle power is 12.19 mW against 27.74 mW at full load (43.9%,
+  limit 15%) in the own check on r36's database (r39); the 940 MHz part's
+  is 4.8%. The check's idle window, 7,137 to 8,137 ns, comes from the
+  bench's own markers, and the macros drew 21.1 mW in it against 52.1 mW
+  at full load, so the block is not idle in that window at 1,000 MHz or a
+  clock gate stays open. Which of the two, and why, has not been looked
+  at.
 - The flow's placement estimate times clock wires with M5's resistance,
   which read 69 ps where the routed wire gave 138.7 ps (r33); the grade's
   tree variants were judged on a second estimate with the kit's clock wire
@@ -280,9 +308,11 @@ stages up to the clock tree run while the revisions are built. Every stage
 that routes holds the build's routing lock for its whole session
 (`scripts/route_session.sh`, log `build/route.lock.log`), and the grade's
 routing starts once the next stepping's routing stage has ended. Release
-1.2's run took 120.4 minutes (r26); the grade adds about 40 minutes of
-routing and repair and 20 of sign-off after the next stepping's routing,
-from the development runs r31 and r32.
+1.2's run took 120.4 minutes (r26). The release run r39 of commit 843f851,
+with the grade, took 171.7 minutes on a machine shared with development
+runs, which held its routing lock twice for about 12 minutes, and with CI;
+its record gives each routing session's start and end. The grade's second
+post-route round of later commits adds about 12 minutes.
 
 ## Tools
 
@@ -304,9 +334,9 @@ and bench) and on `signoff/sooke_ft_1000.toml` (the grade's RTL at its
 periods), the flow through global placement, the floorplan and scan check
 and its bad case, `signoff run --early` on the placed database, and the
 four-state reset check on the patched RTL and on the grade's RTL, with
-their bad cases. From a clean clone of commit beb2b3c with an empty `HOME`
-it passed all 11 targets in 18.0 minutes, while the grade's routing shared
-the machine.
+their bad cases. From a clean clone of commit c2f7a0e with an empty `HOME`
+it passed all 11 targets in 19.1 minutes, while the release run r39 shared
+the machine. Later commits change only records and documents.
 
 | Target | What it builds or checks |
 |---|---|
