@@ -270,7 +270,7 @@ SIGNOFF_LOGS   = $(addprefix $(BUILD)/signoff/,own_checks_base.log own_checks_fi
                    own_checks_reset.log own_checks_grade.log $(DESIGN).log $(DESIGN)_fix.log $(DESIGN)_eco.log \
                    $(DESIGN)_1000.log)
 
-.PHONY: signoff-base signoff-revisions
+.PHONY: signoff-base signoff-revisions signoff-940
 
 signoff-base: finish macro-views
 	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/$(DESIGN).failed $(BUILD)/signoff/checks_base.failed; \
@@ -285,7 +285,8 @@ signoff-revisions: fix eco handoff macro-views fix-sources
 	$(call SIGNOFF_RUN,$(ECO_CFG),$(DESIGN)_eco) & \
 	$(call OWN_CHECKS,fix,$(FIX_CHECK)) & \
 	$(call OWN_CHECKS,eco,$(ECO_CHECK)) & \
-	{ $(CHECK_MAKE) check-reset || echo check-reset >> $(BUILD)/signoff/checks_reset.failed; \
+	{ $(CHECK_MAKE) check-hash || echo check-hash >> $(BUILD)/signoff/checks_reset.failed; \
+	  $(CHECK_MAKE) check-reset || echo check-reset >> $(BUILD)/signoff/checks_reset.failed; \
 	  $(CHECK_MAKE) check-reset-netlist || echo check-reset-netlist >> $(BUILD)/signoff/checks_reset.failed; \
 	} > $(BUILD)/signoff/own_checks_reset.log 2>&1; \
 	wait
@@ -295,6 +296,16 @@ signoff: signoff-base signoff-revisions signoff-grade
 	failed=$$(cat $(BUILD)/signoff/*.failed 2>/dev/null | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: the four configurations ran, the own checks passed and the command did not fail"
+
+# The 940 MHz part alone: the base, the changed base and the next stepping's
+# revision, without the speed grade
+SIGNOFF_940_LOGS = $(filter-out %grade.log %_1000.log,$(SIGNOFF_LOGS))
+
+signoff-940: signoff-base signoff-revisions
+	@cat $(SIGNOFF_940_LOGS); \
+	failed=$$(cat $(filter-out %grade.failed %_1000.failed,$(wildcard $(BUILD)/signoff/*.failed)) /dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff-940: failed: $$failed"; exit 1; fi; \
+	echo "signoff-940: the three configurations ran, the own checks passed and the command did not fail"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -322,6 +333,6 @@ ci-function-grade: macro-views grade-sources
 	$(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci-function-grade
 
-ci: ci-function ci-function-fix ci-function-grade ci-flow ci-early check-floorplan-case check-reset check-reset-case \
-    check-reset-grade check-reset-grade-case
-	@echo "ci: 11 passed, 0 failed"
+ci: ci-function ci-function-fix ci-function-grade ci-flow ci-early check-floorplan-case check-hash check-hash-case \
+    check-reset check-reset-case check-reset-grade check-reset-grade-case
+	@echo "ci: 13 passed, 0 failed"

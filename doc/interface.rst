@@ -463,13 +463,17 @@ The index of way ``w`` is an H3 hash of the key. Its rows are generated as
 follows, with 32-bit unsigned arithmetic:
 
 #. Start with ``x`` equal to the seed of the way: ``0x9E3779B9`` for way 0,
-   ``0x7F4A7C15`` for way 1, ``0x85EBCA6B`` for way 2, ``0xC2B2AE35`` for
+   ``0x7F4A7C15`` for way 1, ``0x85EBCA6B`` for way 2, ``0xCC9E2D51`` for
    way 3.
 #. For each key bit ``k`` from 0 to 119 in order, apply the xorshift step
    ``x ^= x << 13``, then ``x ^= x >> 17``, then ``x ^= x << 5``, and take
    ``row[w][k] = x[7:0]``.
 #. ``index_w`` is the XOR of ``row[w][k]`` over every ``k`` at which
    ``req_key[k]`` is 1. The key 0 hashes to index 0 in every way.
+
+The 32 index bits ``{index_3, index_2, index_1, index_0}`` have full rank over
+GF(2) as functions of the key, so every combination of four indexes is reached
+by some key.
 
 The check values below can be used to confirm a hash model.
 
@@ -486,27 +490,27 @@ The check values below can be used to confirm a hash model.
      - 0x19
      - 0x51
      - 0x38
-     - 0x6F
+     - 0xAB
    * - ``800000000000000000000000000000``
      - 0x8F
      - 0x20
      - 0x5A
-     - 0x9F
+     - 0x08
    * - ``FFFFFFFFFFFFFFFFFFFFFFFFFFFFFF``
      - 0x36
      - 0x40
      - 0x06
-     - 0x68
+     - 0xD0
    * - ``0123456789ABCDEF0123456789ABCD``
      - 0xB5
      - 0xCC
      - 0x1B
-     - 0x27
+     - 0x37
    * - ``00112233445566778899AABBCCDDEE``
      - 0xEC
      - 0xBC
      - 0xCE
-     - 0x37
+     - 0xD1
 
 4.3 Update and insert
 ---------------------

@@ -94,7 +94,7 @@ package sooke_ft_model;
       seeds[0] = 32'h9E3779B9;
       seeds[1] = 32'h7F4A7C15;
       seeds[2] = 32'h85EBCA6B;
-      seeds[3] = 32'hC2B2AE35;
+      seeds[3] = 32'hCC9E2D51;
 
       for (int w = 0; w < WAYS; w++) begin
         x = seeds[w];
@@ -177,8 +177,7 @@ package sooke_ft_model;
       return key;
     endfunction
 
-    // The 32 index bits have rank 31, so one parity of them is fixed. Bits
-    // outside the care mask are free to absorb it.
+    // Index bits outside the care mask keep the seed key's values
     function key_t key_with_indexes(logic [31:0] target, logic [31:0] care, key_t seed_key);
       logic [31:0] goal;
       key_t        key;
@@ -186,9 +185,6 @@ package sooke_ft_model;
 
       goal = (target & care) | (indexes_of(seed_key) & ~care);
       key  = solve_key(goal, seed_key, solved);
-      for (int b = 0; b < 32 && !solved; b++)
-        if (!care[b])
-          key = solve_key(goal ^ (32'd1 << b), seed_key, solved);
       if (!solved)
         $fatal(1, "no key reaches indexes %h", target);
       return key;

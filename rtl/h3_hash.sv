@@ -11,7 +11,7 @@ module h3_hash (
   // Row generator
   // --------------------------------------------------------------------------
 
-  localparam logic [127:0] SEEDS = {32'hC2B2AE35, 32'h85EBCA6B, 32'h7F4A7C15, 32'h9E3779B9};
+  localparam logic [127:0] SEEDS = {32'hCC9E2D51, 32'h85EBCA6B, 32'h7F4A7C15, 32'h9E3779B9};
 
   // Key bits whose row has the given index bit set
   function automatic logic [119:0] tap_mask(input logic [31:0] seed, input logic [4:0] position);

@@ -15,9 +15,28 @@ POWER_SDC     ?= constraints/func.sdc
 CASES         := $(CHECKS)/cases
 RTL_LIST      =  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-reset check-reset-netlist check-reset-case check-scan check-scan-case check-cells check-cells-case \
+.PHONY: check-hash check-hash-case check-reset check-reset-netlist check-reset-case check-scan check-scan-case check-cells check-cells-case \
         check-power check-power-case report-power-breakdown report-power-breakdown-case \
         report-clock-tree report-clock-tree-case
+
+# -----------------------------------------------------------------------------
+# Rank of the hash
+# -----------------------------------------------------------------------------
+
+HASH_RANK = rm -f $(1)/hash_rank.log; iverilog -g2012 -o $(1)/bench $(2) tests/hash_rank_tb.sv && vvp -n $(1)/bench > $(1)/hash_rank.log; \
+            cat $(1)/hash_rank.log; grep -q "^PASS hash_rank" $(1)/hash_rank.log
+
+check-hash:
+	mkdir -p $(CHECKS)/hash
+	$(call HASH_RANK,$(CHECKS)/hash,rtl/h3_hash.sv)
+
+# The check must reject the way 3 seed that leaves the indexes dependent
+check-hash-case:
+	mkdir -p $(CASES)/hash
+	sed -f tests/cases/dependent_hash_seeds.sed rtl/h3_hash.sv > $(CASES)/hash/h3_hash.sv
+	! cmp -s rtl/h3_hash.sv $(CASES)/hash/h3_hash.sv
+	! { $(call HASH_RANK,$(CASES)/hash,$(CASES)/hash/h3_hash.sv); } > $(CASES)/hash/case.log 2>&1
+	grep -q "^FAIL hash_rank rank 31 of 32" $(CASES)/hash/case.log
 
 # -----------------------------------------------------------------------------
 # Four-state reset check

@@ -40,14 +40,14 @@
     return key_at(indexes, '1);
   endfunction
 
-  // Indexes that keys can reach, one parity of the 32 bits being fixed
+  // Indexes that keys can reach, two bits of the way 0 index left free
   function automatic logic [31:0] reachable_indexes(logic [31:0] wanted);
     return model.indexes_of(model.key_with_indexes(wanted, 32'hFFFF_FFFC, random_key()));
   endfunction
 
   // Keys confined to indexes below `span` in every way, so that they meet
   // often and never touch a handle of a higher index. Bit 1 of the way 0
-  // index absorbs the fixed parity of the hash, so `span` must be a
+  // index is left free so that a key always exists, so `span` must be a
   // multiple of 4.
   function automatic key_t pool_key(int span);
     logic [31:0] indexes;
