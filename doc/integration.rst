@@ -325,8 +325,11 @@ The budgets assume a ``BUFx4_ASAP7_75t_R`` driver on every input and a load
 of 5 fF on each output, or 10 fF on the ``lrn_*`` outputs, whose receiver is
 farther away. The maximum transition on signal nets is the specification's
 limit of each revision (section 8). Every valid and ready output leaves the
-block from a flop. No combinational path crosses the block from pin to pin,
-so the Liberty views carry no arc from an input to an output.
+block from a flop, except in the speed grade, whose ``lrn_valid`` and learn
+record leave through a 2:1 select of two flops (Sooke-FT Specification,
+section 16.2). Inputs may pass through logic before their first flop,
+within their budgets. No combinational path crosses the block from pin to
+pin, so the Liberty views carry no arc from an input to an output.
 
 5. Clocks
 =========

@@ -418,9 +418,12 @@ The block keeps these rules on every port:
   not.
 * The block does not need its sources to hold valid. A request withdrawn
   before a transfer is not taken.
-* Every valid and ready output comes from a flop, and every valid and ready
-  input goes straight into a flop. No combinational path runs from an input
-  port to an output port.
+* Every valid and ready output comes from a flop, except in the 1,000 MHz
+  speed grade, whose ``lrn_valid`` and learn record leave through a 2:1
+  select of two flops (Sooke-FT Specification, section 16.2). Inputs may
+  pass through logic before their first flop, within the budgets of
+  section 2. No combinational path runs from an input port to an output
+  port.
 
 4. Requests and responses
 =========================
@@ -596,16 +599,20 @@ Every learn record carries ``lrn_key`` equal to the request key and the next
 
 The aging scanner steps through the handles 0 to 1,023 in order and wraps.
 It issues one step every ``AGING_INTERVAL`` ``clk`` cycles (section 7.2), and
-a value of 0 stops it. A step on a valid entry sets its age to the smaller of
-age + 1 and 3. A step on an invalid entry changes nothing. A step waits for a
-slot that no request uses and is never skipped. A core reset returns the
-scanner to handle 0, and an AXI reset alone stops it at its current handle.
+a value of 0 stops it. A write keeps the count of cycles since the last
+step, and the next step is issued once the count reaches the new value, at
+once if it already has. Writing 0 clears the count. A step on a valid entry
+sets its age to the smaller of age + 1 and 3. A step on an invalid entry
+changes nothing. A step waits for a slot that no request uses and is never
+skipped. A core reset returns the scanner to handle 0, and an AXI reset
+alone stops it at its current handle.
 
-The cycle at which a step takes effect is not visible at the ports and is not
-specified to the cycle. A test that depends on ages should set them by
-indirect write with the scanner stopped, or run the scanner with requests
-idle, where step ``n`` after the interval is written takes effect about
-``n`` times ``AGING_INTERVAL`` cycles later.
+The cycle at which a step takes effect is not visible at the ports. With
+requests idle and no indirect command, step ``n`` (counted from 1) is
+admitted ``n`` × ``AGING_INTERVAL`` + 1 ``clk`` cycles after the edge at
+which the write from 0 takes effect. Under traffic the cycle is not
+specified. A test that depends on ages should set them by indirect write
+with the scanner stopped, or run the scanner with requests idle.
 
 5. Ordering
 ===========
@@ -616,14 +623,15 @@ requests, aging steps and indirect reads and writes. Requests are admitted in
 the order in which they are accepted at the port. Responses leave in the same
 order, exactly one for each accepted request, and learn records leave in the
 order of their requests. The response stream and the learn stream are not
-ordered against each other.
+ordered against each other. A learn record is offered no later than its
+response, unless an older record is still waiting.
 
 An indirect command takes effect at one point of that order, atomically on
 the whole entry. That point comes after every request whose response was
 taken before the ``COMMAND`` write took effect, and before every request
-accepted after ``STATUS.BUSY`` fell. A request between those two bounds may
-fall on either side. Aging steps are ordered in the same way but without a
-visible bound.
+accepted at or after the edge at which ``STATUS.BUSY`` fell. A request
+between those two bounds may fall on either side. Aging steps are ordered in
+the same way but without a visible bound.
 
 The table below gives the outcome wherever two operations can meet on one
 entry or one resource. Where it says that the order is free, the testbench
@@ -730,7 +738,8 @@ The table below gives the figures that the testbench checks.
    * - Latency
      - 6 cycles
      - ``rsp_valid`` rises at edge ``n`` + 6 for a request transferred at
-       edge ``n``, with no older operation in flight
+       edge ``n``, with no older operation in flight, or in a stream that no
+       insert slot, command slot or back-pressure has stalled
    * - Latency limit
      - 8 cycles
      - The same condition, in any later build
@@ -781,7 +790,7 @@ A new read address is taken only after the read data have transferred.
 Byte strobes apply to the RW registers. A write to an unmapped or read-only
 address is ignored and answered OKAY. A read of an unmapped address returns 0
 with OKAY. Bits that the map does not name read 0 and ignore writes. The only
-SLVERR is for a ``COMMAND`` write while a command is outstanding.
+SLVERR is for a ``COMMAND`` write while BUSY is 1 (section 7.3).
 
 7.2 Register map
 ----------------
@@ -903,8 +912,10 @@ write takes effect. At completion, RESULT is set
 to 1, a read loads ``ENTRY_*`` with the entry, and BUSY falls, all at the
 same ``axi_clk`` edge. A read of ``STATUS`` that shows BUSY 0 after a read
 command is therefore followed by ``ENTRY_*`` reads that return the entry.
-While BUSY is 1, writes to ``ENTRY_*`` and ``COMMAND`` are ignored. RESULT
-keeps its value while a command runs and changes only at completion.
+While BUSY is 1, writes to ``ENTRY_*`` and ``COMMAND`` are ignored, and a
+``COMMAND`` write is answered SLVERR. A write that takes effect at the edge
+at which BUSY falls still meets BUSY 1 and is treated in the same way.
+RESULT keeps its value while a command runs and changes only at completion.
 
 The command is passed to the core at the first later ``axi_clk`` edge at
 which READY is 1 and ``rst_n`` is high, once the core has finished any
@@ -917,10 +928,11 @@ therefore waits, and runs once the table clear has ended.
 The four statistics count the events of section 4.4. Each is a 32-bit
 counter that wraps, is cleared only by a core reset, and reads 0 after the
 second ``clk`` edge of a core reset (section 8.2). They are counted in the
-``clk`` domain. A read returns the
-exact count when no request has been accepted or answered in the 8 ``clk``
-cycles before its address transfers. During traffic the value read may lag
-by those cycles.
+``clk`` domain. ``STAT_REQUESTS`` counts a request at its acceptance, and
+the other three count it at its lookup. A read returns the exact count when
+no request has been accepted, answered or held at admission in the 8
+``clk`` cycles before its address transfers. During traffic the value read
+may lag by those cycles.
 
 8. Resets
 =========
@@ -995,7 +1007,8 @@ outputs.
    * - ``STATUS.READY``
      - 0 in every read whose data is registered after the first edge at
        which ``rst_n`` is low
-     - 0 until the table clear has ended
+     - 0 until the table clear has ended. It rises one ``clk`` edge before
+       ``req_ready``
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 0 from the first edge at which ``axi_rst_n`` is low
      - 0 until a valid is sampled high (section 7.1)
@@ -1013,15 +1026,16 @@ enables through one register alone (section 8.3).
 A request offered in the first cycle after ``rst_n`` rises is taken once the
 clear has ended and sees an empty table. An AXI access offered in the first
 cycle after ``axi_rst_n`` rises is sampled at the next edge and taken by the
-handshake of section 7.1. While only
-``rst_n`` is low, the AXI port works normally. READY reads 0 as the table
-above gives, and the statistics read 0 in every read registered after the
-second ``clk`` edge of the reset, because the statistics gate still takes
-the reset through one register stage (section 8.3). A read whose data is
-registered at the first edge returns the values from just before the reset. While only ``axi_rst_n`` is low, the request, response and
-learn ports work normally. ``AGING_INTERVAL`` is then 0, so the scanner
-issues no new step, though a step already waiting for a slot may still be
-applied.
+handshake of section 7.1. While only ``rst_n`` is low, the AXI port works
+normally. READY reads 0 as the table above gives, and the statistics read 0
+in every read registered after the second ``clk`` edge of the reset,
+because the statistics gate still takes the reset through one register
+stage (section 8.3). A read whose data is registered at the first edge
+returns the values from just before the reset, and a read registered at the
+second edge returns either those values or 0. While only ``axi_rst_n`` is
+low, the request, response and learn ports work normally. ``AGING_INTERVAL``
+is then 0, so the scanner issues no new step, though a step already waiting
+for a slot may still be applied.
 
 8.3 Minimum lengths
 -------------------

@@ -592,18 +592,22 @@ loop and the scoreboard's word registers hang below one gate and are
 balanced together, so the gate's latency does not enter the loop's skew.
 
 Below the gates, the tree groups the registers into clusters of at most 24
-within 60 um, each driven by one ``BUFx4``, and uses ``BUFx4`` to ``BUFx12``
-on its branches, with no dummy loads. The tree and the registers' clock
-pins draw most of the standard cells' power in the workload, so the
-clusters are as wide as the leaf buffer's transition allows; the first
-release's clusters of about 11 registers, each on a ``BUFx12``, drew 4 mW
-more (Sooke-FT run records r17 and r18).
+within 40 um, each driven by one ``BUFx6f``. Its root buffer is a
+``BUFx12``, its branches use ``BUFx4`` to ``BUFx12``, and it has no dummy
+loads. The tree and the registers' clock pins draw most of the standard
+cells' power in the workload, so the clusters are large. The tree builder's
+stock clustering with ``BUFx12`` alone, about 11 registers on each, drew
+about 4 mW more. The transition at a cluster's far register depends on the
+cluster's width as well as on its buffer, which limits the width to 40 um
+(runs r17 to r19).
 
 The SRAM clock pins hang on an early branch of the tree, two branch levels
-above the deepest, through a chain of clock buffers with one buffer every
-40 um at most on the way to the macro. The macros then see the clock before
-most of the registers that drive them, which meets most of their 50 ps
-input hold without delay cells; hold repair buffers the rest.
+above the deepest, through a chain of ``BUFx12`` clock buffers. The chain
+starts beside its branch buffer and has one buffer every 20 um at most on
+the way to the macro, so that its last buffer drives at most 20 um of wire
+to the macro's clock pins. The macros then see the clock before most of the
+registers that drive them, which meets most of their 50 ps input hold
+without delay cells. Hold repair buffers the rest.
 
 The ``axi_clk`` tree is small, so its insertion delay is padded at its root to
 meet the ``clk`` tree within 30 ps at the registers of the crossing.
@@ -845,14 +849,14 @@ and pins on the north and south edges on M5.
 10. Power grid
 ==============
 
-Standard-cell rails are on M1 and M2, straps on M5 and M6, and a coarse mesh
-on M8 and M9 forms the block's supply pins. M5 straps cross each macro to
-reach its M4 supply pins. Static IR drop is within 2% of the supply per rail,
-measured from the block's M9 pins, with 1.5 mW per key bank and 0.9 mW per
-counter bank. The macros then draw 13.2 mW together (6.0 mW in key banks and
-7.2 mW in counter banks), and the standard cells draw the power of the
-sustained workload run. The macro figures are assumptions of the plan, not
-results.
+Standard-cell rails are on M1 and M2, straps on M5, M6 and M7, and a mesh on
+M8 and M9 forms the block's supply pins. M5 and M6 run at a 5.4 um pitch,
+and M7 to M9 at 10.8 um. M5 straps cross each macro to reach its M4 supply
+pins. Static IR drop is within 2% of the supply per rail, measured from the
+block's M9 pins, with 1.5 mW per key bank and 0.9 mW per counter bank. The
+macros then draw 13.2 mW together (6.0 mW in key banks and 7.2 mW in counter
+banks), and the standard cells draw the power of the sustained workload run.
+The macro figures are assumptions of the plan, not results.
 
 11. Scan
 ========
@@ -924,9 +928,9 @@ stepping's 10 ps.
 ----------
 
 Each port budget leaves the block the rest of the cycle. The table below
-derives what is left for wire and buffering between the pin and its flop,
-with an LVT flop of about 75 ps clock-to-output and 33 ps setup (from the SS
-Liberty at a light load) and about 20 ps of OCV.
+derives what is left for wire, buffering and any logic between the pin and
+its flop, with an LVT flop of about 75 ps clock-to-output and 33 ps setup
+(from the SS Liberty at a light load) and about 20 ps of OCV.
 
 .. list-table::
    :header-rows: 1
