@@ -415,6 +415,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,527 (grade)
      - 52,149 (grade)
+   * - r40
+     - 16cd370
+     - 940 MHz part laid out again from RTL with the full-rank hash: ``sooke_ft``, ``sooke_ft_fix`` and ``sooke_ft_eco`` SIGNOFF PASS without the release bars, figures recorded; 123 minutes
+     - +5.0 (changed base)
+     - 0.0
+     - +4.5 (changed base, FF)
+     - 0 / 0
+     - 0
+     - 7,224 (changed base)
+     - 49,950 (changed base)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

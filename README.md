@@ -39,7 +39,15 @@ pins up to 93.5 ps, which the later second post-route round cut to one),
 grade's idle power at 43.9% of full load against the 15% limit, which no
 earlier run had measured; the cause is not yet known.
 
-Both revisions of the 940 MHz part that tape out are **signed off**, and
+The hash's way 3 rows now come from the seed 0xCC9E2D51, so that the four
+way indexes have rank 32 over GF(2) (commit 16cd370). The 940 MHz part was
+laid out again from that RTL, and the development run r40 gave
+`SIGNOFF PASS` on the base, the changed base and the next stepping's
+revision without the release bars and recorded their figures. The release
+run of these databases has not run yet, and the tables below still give
+release 1.2. The speed grade's database (r38) holds the old rows.
+
+Both revisions of the 940 MHz part of release 1.2 are **signed off**, and
 release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
 from a clean checkout of that commit with an empty build folder (run r26)
 built the base of release 1.1, the changed base and the next stepping's
@@ -286,7 +294,6 @@ Open:
 - `lrn_ready` drives the learn output register's load select through two
   gates and is the worst setup path at TT and FF, and `s_axi_bready` and
   `s_axi_rready` go through one.
-- The hash as specified has rank 31 of 32.
 - `STATUS` statistics still read 0 only after the second `clk` edge of a
   core reset, since the statistics gate takes the reset through its
   register alone; the change did not ask for them.
