@@ -320,3 +320,33 @@ the form of section 1.
        843f851, whose record gives each session's start and end: the
        grade's routing began one second after the next stepping's session
        ended, and no two sessions overlapped
+
+4. Hash rows of release 1.3
+===========================
+
+One fault of the plan was shown after releases 1.0 to 1.2 had signed off.
+The table below keeps it in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The four indexes are to be independent, but the rows from the seeds
+       0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B and 0xC2B2AE35 give the 32 index
+       bits rank 31 over GF(2). Every key's packed indexes ANDed with
+       0xA65F5722 have even parity (key 1 packs to 0x6F385119), so half of
+       the index combinations never occur and any three indexes leave the
+       fourth 128 of its 256 values. Lookups stay correct.
+     - Medium
+     - Way 3's seed is 0xCC9E2D51, which gives rank 32, in the RTL, the
+       reference model and the Sooke-FT Interface Specification, section
+       4.2, with its check values. The 940 MHz part was laid out again.
+     - ``make check-hash``, which computes the rank of the rows that the
+       RTL elaborates. ``make check-hash-case`` shows it failing with rank
+       31 on the old seed. Runs r40 and r41

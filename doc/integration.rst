@@ -18,9 +18,11 @@ what it receives.
 Two revisions are delivered, and from release 1.2 on both carry its
 functional change, which clears the response and learn valids from the
 first edge of a core reset (section 6). The current stepping tapes out on
-the changed base, which is release 1.1's signed-off base with an inverter,
-three OR gates and three buffers added by a script on its routed database
-(run r23). The ECO revision serves the next stepping, which signs off with
+the changed base, which is the signed-off base with an inverter, three OR
+gates and three buffers added by a script on its routed database. In
+release 1.3 the base was laid out again from RTL for the hash's new way 3
+rows (Sooke-FT Interface Specification, section 4.2), and both revisions
+were made from it by the same scripts (runs r40 and r41). The ECO revision serves the next stepping, which signs off with
 tighter hold and transition limits (Sooke-FT Specification, section 15). It
 is made by a script on the routed database of the changed base that only
 adds buffers and resizes cells. The function, the macros, the ports, the clock
@@ -370,9 +372,9 @@ top's arrival at the clock pin plus the block's insertion.
 
 The table below gives the block's clock insertion from each clock pin to its
 registers in the base revision, as the mean and the range over the
-registers, without derates (run r21, release 1.1, measured by the project's
-clock tree report on the final database and its extracted parasitics). The
-changed base of release 1.2 keeps that tree, its wires and its sinks.
+registers, without derates (run r40, repeated by the release run r41,
+measured by the project's clock tree report on the changed base's final
+database and its extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -382,19 +384,18 @@ changed base of release 1.2 keeps that tree, its wires and its sinks.
      - Insertion at registers, SS (ps)
      - FF (ps)
    * - ``clk``
-     - 335.7 (305.5 to 360.3)
-     - 199.2 (182.6 to 215.5)
+     - 333.9 (299.3 to 353.8)
+     - 198.5 (178.3 to 215.0)
    * - ``axi_clk``
-     - 338.3 (325.4 to 342.8)
-     - 196.0 (188.1 to 200.0)
+     - 339.3 (324.4 to 343.7)
+     - 197.3 (187.9 to 200.6)
 
 5.3 Hold margin inside the block
 --------------------------------
 
-The block's own sign-off meets hold at FF with +6.4 ps beyond the 5 ps
-uncertainty in the changed base (run r23) and with +0.6 ps beyond the 10 ps
-uncertainty in the ECO revision (run r24). Release 1.1 had +6.5 and +1.8 ps
-(run r21). A flat timing run of a top with
+The block's own sign-off meets hold at FF with +4.5 ps beyond the 5 ps
+uncertainty in the changed base and with +1.7 ps beyond the 10 ps
+uncertainty in the ECO revision (runs r40 and r41). A flat timing run of a top with
 its blocks' netlists and parasitics can read hold inside a block a few
 picoseconds worse than the block's own run, since the top's clock tree and
 its derates reach the block's registers. The ECO revision therefore has no
@@ -474,11 +475,9 @@ The block's power is an estimate. Sign-off reads the macros' views without
 their power tables, so each macro draws the specification's assumed figure.
 The standard cells draw the power of the testbench's sustained workload run,
 computed on the final netlist with extracted parasitics. The table below
-gives the power of the base revision from its sign-off run in release 1.1
-(run r21). The changed base of release 1.2 draws the same 38.97 mW (run
-r23); release 1.0 drew 29.5 mW in the standard cells and 42.9 mW in
-all (run r16). Sign-off counted 13.4 mW for the macros, against the
-specification's 13.2 mW; the difference was not traced.
+gives the power of the changed base from its sign-off (runs r40 and r41).
+The ECO revision draws 39.15 mW. Sign-off counted 13.4 mW for the macros,
+against the specification's 13.2 mW, and the difference was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -493,26 +492,26 @@ specification's 13.2 mW; the difference was not traced.
    * - Macros together
      - 13.2
    * - Standard cells, sustained workload
-     - 25.5
-   * - Block
-     - 39.0
+     - 25.6
+   * - Block, as sign-off counts it
+     - 39.1
 
 8. Revisions
 ============
 
-The two revisions of release 1.2 differ only in the limits that they sign
+The two revisions differ only in the limits that they sign
 off against and in the cells that the ECO adds or resizes, of which there
 may be at most 1,500. The ECO's sign-off configuration holds the ports,
 pins, pin order, outline, logic, clock tree and placement of the changed
 base. Fill is taken out and put back around the new cells, which the
 frozen check does not count as a change. Only the nets whose pins changed,
 and the few kept nets that the router could not rip up at their own pins,
-are routed again; every other wire, the clock nets' too, is kept. In
-release 1.1 every signal net was routed again. After routing, a few cells
+are routed again. Every other wire, the clock nets' too, is kept. After routing, a few cells
 take their twin of a faster threshold voltage, with the same outline and
 pins, to mend the last transition misses. The GDS, netlist, SPEF and Liberty views therefore differ between
 the revisions, while the outline, pins and supply pins do not. The table
-below compares the two.
+below compares the two, with the figures of the development run r40, which
+the release run r41 repeated.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +524,7 @@ below compares the two.
      - current
      - next
    * - Start database
-     - base of release 1.1
+     - base
      - changed base
    * - Hold uncertainty, every clock in both modes
      - 5 ps
@@ -534,27 +533,27 @@ below compares the two.
      - 120 ps
      - 90 ps
    * - Cells added
-     - 7 (run r23)
-     - 553 (run r24)
+     - 7
+     - 540
    * - Cells resized, threshold swaps among them
      - none
-     - 20, 2 of them threshold swaps (run r24)
+     - 18, 3 of them threshold swaps
    * - Signal nets routed again by the stage, and rerouted as sign-off counts
        them with the neighbours that the router moved
-     - 11 and 71 (run r23)
-     - 1,017 and 1,193 (run r24)
+     - 11 and 67
+     - 976 and 1,160
    * - Hold slack at FF, against the uncertainty above
-     - +6.4 ps (run r23; release 1.1 +6.5 ps)
-     - +0.6 ps (run r24; release 1.1 +1.8 ps)
+     - +4.5 ps
+     - +1.7 ps
    * - Sign-off verdict
-     - SIGNOFF PASS under the release bars (run r26)
-     - SIGNOFF PASS under the release bars (run r26)
+     - SIGNOFF PASS under the release bars
+     - SIGNOFF PASS under the release bars
 
 8.1 Speed grade
 ---------------
 
 The 1,000 MHz speed grade ``sooke_ft_1000`` is a separate implementation of
-release 1.2's function, a drop-in for the 940 MHz part. ``make
+release 1.3's function, a drop-in for the 940 MHz part. ``make
 grade-handoff`` writes its views into ``build/handoff/grade/``, in the same
 files and by the same script as in section 2, from the grade's final
 database and its own functional constraints. Its outline, signal pins, pin
@@ -615,7 +614,6 @@ allow for each of them.
 * The IR drop is static, with ideal supplies at the M9 pins. Dynamic drop
   and current density were not judged. The power leaves out glitches,
   because its activity comes from a simulation without cell delays.
-* Power, IR drop and clock insertion are given for the base revision of
-  release 1.1 only, which the changed base repeats within 0.01 mW and
-  0.01% (run r23). The ECO revision keeps the clock tree and placement of
-  the changed base, but its figures are not in these notes.
+* Clock insertion is given for the changed base only. The ECO revision
+  keeps its clock tree and placement, but its insertion is not in these
+  notes.

@@ -1111,7 +1111,7 @@ out around a new or resized cell and put back afterwards.
 
 From release 1.2 on, the base of both steppings is the changed base, which
 adds the core reset to the enables of the pipeline and learn gates (section
-6) by a functional ECO on release 1.1's routed base. The change adds an
+6) by a functional ECO on the routed base. The change adds an
 inverter, three OR gates and their buffers, removes no cell and moves
 nothing. Both the functional ECO and the next stepping's repair route only
 the nets whose pins changed and keep every other wire. The next stepping
@@ -1126,7 +1126,7 @@ router cannot rip such a net up (run r24).
 -----------
 
 The speed grade ``sooke_ft_1000`` is a second part with the function of
-release 1.2, closed at a 1,000 MHz core clock. It is a new implementation
+release 1.3, closed at a 1,000 MHz core clock. It is a new implementation
 from RTL, and a drop-in for the 940 MHz part: the outline, the ports, their
 pins and their order, the 12 macros and ``SB_DEPTH`` are the same. It is
 signed off on the next stepping's hold uncertainty and transition from the
@@ -1167,7 +1167,7 @@ uncertainty, counted from the registers' mean clock arrival.
 
 Timed at 1,000 ps, release 1.2's changed base fails on three classes that
 start at a port (run r27). The grade changes the RTL for each of them
-before layout, as patches in ``grade/rtl`` on release 1.2's files.
+before layout, as patches in ``grade/rtl`` on release 1.3's files.
 
 .. list-table::
    :header-rows: 1
@@ -1317,10 +1317,11 @@ part.
 16.5 Results
 ------------
 
-The table below gives the grade's latest database against the plan. The
-grade is not yet signed off: one data pin is over the transition limit,
-and its standard-cell power is over its goal. Both stand in the open-items
-list.
+The table below gives the grade's latest database against the plan. That
+database was built before release 1.3 and holds the hash rows of release
+1.2. The grade is not yet signed off: one data pin is over the transition
+limit, and its standard-cell power is over its goal. Both stand in the
+open-items list.
 
 .. list-table::
    :header-rows: 1

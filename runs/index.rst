@@ -425,6 +425,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,224 (changed base)
      - 49,950 (changed base)
+   * - r41
+     - a3fc03d
+     - release 1.3, release bars: ``sooke_ft``, ``sooke_ft_fix`` and ``sooke_ft_eco`` SIGNOFF PASS with every figure of r40 repeated; 121 minutes
+     - +5.0 (changed base)
+     - 0.0
+     - +4.5 (changed base, FF)
+     - 0 / 0
+     - 0
+     - 7,224 (changed base)
+     - 49,950 (changed base)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

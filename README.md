@@ -12,55 +12,64 @@ AXI4-Lite at half the core clock. The block is one flat level in ASAP7 with
 `fakeregfile_128x64` counter banks). It comes as the 940 MHz part, in two
 steppings, and as the 1,000 MHz speed grade `sooke_ft_1000`.
 
-![Routed layout of the changed base, run r26](runs/r26_release/layout.png)
+![Routed layout of the changed base, run r41](runs/r41_release/layout.png)
 
-Release 1.2 makes `rsp_valid` and `lrn_valid` 0 at every edge after the
+Release 1.3 makes the hash's four way indexes independent. Way 3's rows
+come from the seed 0xCC9E2D51 in place of 0xC2B2AE35, which gives the 32
+index bits rank 32 over GF(2) where they had 31, so every combination of
+four indexes is reached by some key (Sooke-FT Interface Specification,
+section 4.2). Lookups were correct before, but half of the index
+combinations never occurred, so the indexes were not independent as the
+requirements ask. `make check-hash` computes the rank of the rows that the
+RTL elaborates. The change is in the RTL, so the 940 MHz part was laid out
+again: the base from RTL by the unchanged flow, the changed base by release
+1.2's scripted change on it, and the next stepping's revision by its repair
+on the changed base. Every ECO script of the earlier releases is still
+used, so none was set aside.
+
+Release 1.2 made `rsp_valid` and `lrn_valid` 0 at every edge after the
 first edge of a core reset, from any state, as every other control output
 of the block already was. In release 1.1 they cleared only from the second
 edge and could show a stale 1 after power-up. The change is a functional
-ECO on release 1.1's signed-off base: an RTL patch and a bench patch in
-`eco/`, and a script on the routed database that ORs the asserted reset
-into the enables of the pipeline and learn clock gates (7 cells added, 11
-nets routed, every other wire kept). The current stepping tapes out on this
-changed base; the next stepping's revision is rebuilt from it.
+ECO on the signed-off base: an RTL patch and a bench patch in `eco/`, and
+a script on the routed database that ORs the asserted reset into the
+enables of the pipeline and learn clock gates (7 cells added, 11 nets
+routed, every other wire kept). The current stepping tapes out on this
+changed base, and the next stepping's revision is rebuilt from it.
 
-The 1,000 MHz speed grade is **not signed off** yet, and release 2.0, which
-is to hold it beside the 940 MHz part, has not been released. The grade
-meets setup and hold at 1,000 MHz in every mode and corner, keeps the
-changed base's outline, pins and pin order, and has no clock pin over the
-90 ps transition limit (run r38). One data pin is 1.4 ps over that limit,
-and its standard-cell power in the workload, 29.54 mW, is over the 29.0 mW
-goal; both stand in `tb/pending`. A release run of commit 843f851 (run
-r39), the grade of run r36, gave `SIGNOFF PASS` under the release bars on
-all three configurations of the 940 MHz part with every recorded figure
-repeated, and on the grade `SIGNOFF FAIL` on `electrical` (six data
-pins up to 93.5 ps, which the later second post-route round cut to one),
-`goals` (power) and `record` (no recorded row), every other check passing. Its own checks found the
-grade's idle power at 43.9% of full load against the 15% limit, which no
-earlier run had measured; the cause is not yet known.
+Both revisions of the 940 MHz part that tape out are **signed off**, and
+release 1.3 is commit a3fc03d. One `make -j2 signoff-940 NUM_THREADS=8
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty
+build folder (run r41) built the base, the changed base and the next
+stepping's revision, wrote the hand-off views of the two revisions, and
+gave `SIGNOFF PASS` on `sooke_ft`, `sooke_ft_fix` and `sooke_ft_eco` under
+the release bars, with every figure recorded by the development run r40
+repeated, every own check passing on the three final databases, and the
+hash and reset checks passing. Release 1.2 is commit bc284ec (run r26),
+release 1.1 commit aaade45 (run r21) and release 1.0 commit 2282188 (run
+r16). `tb/pending`, the open-items list, holds only the speed grade's two
+misses.
 
-The hash's way 3 rows now come from the seed 0xCC9E2D51, so that the four
-way indexes have rank 32 over GF(2) (commit 16cd370). The 940 MHz part was
-laid out again from that RTL, and the development run r40 gave
-`SIGNOFF PASS` on the base, the changed base and the next stepping's
-revision without the release bars and recorded their figures. The release
-run of these databases has not run yet, and the tables below still give
-release 1.2. The speed grade's database (r38) holds the old rows.
-
-Both revisions of the 940 MHz part of release 1.2 are **signed off**, and
-release 1.2 is commit bc284ec. One `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of that commit with an empty build folder (run r26)
-built the base of release 1.1, the changed base and the next stepping's
-revision, wrote the hand-off views of the two revisions, and gave
-`SIGNOFF PASS` on `sooke_ft`, `sooke_ft_fix` and `sooke_ft_eco` under the
-release bars, with every own check passing on the three final databases and
-the reset check passing on the patched RTL and the changed base's netlist.
-Release 1.1 is commit aaade45 (run r21) and release 1.0 commit 2282188 (run
-r16). `tb/pending`, the open-items list, is empty.
+The 1,000 MHz speed grade is **not signed off**, and release 2.0, which is
+to hold it beside the 940 MHz part, has not been released. Its RTL takes
+the new hash rows from the same sources, and its bench, coverage and
+mutants pass on them in CI, but its database (run r38) was built before the
+change and **still holds the old rows**, so the grade's figures below are
+those of the old rows until the database is rebuilt. The grade meets setup
+and hold at 1,000 MHz in every mode and corner, keeps the changed base's
+outline, pins and pin order, and has no clock pin over the 90 ps
+transition limit (run r38). One data pin is 1.4 ps over that limit, and its
+standard-cell power in the workload, 29.54 mW, is over the 29.0 mW goal;
+both stand in `tb/pending`. The release run r39 of commit 843f851, with the
+grade of run r36, gave on the grade `SIGNOFF FAIL` on `electrical` (six
+data pins up to 93.5 ps, which the later second post-route round cut to
+one), `goals` (power) and `record` (no recorded row), every other check
+passing. Its own checks found the grade's idle power at 43.9% of full load
+against the 15% limit; the cause is not yet known.
 
 ## Speed grade of 1,000 MHz
 
-`sooke_ft_1000` is a second part with release 1.2's function, closed at a
+`sooke_ft_1000` is a second part with release 1.3's function, closed at a
 1,000 MHz core clock (500 MHz AXI4-Lite) and meant as a drop-in for the
 940 MHz part. It is a new implementation from RTL, in `grade/` and
 `build/grade/`, signed off on the next stepping's 10 ps hold uncertainty and
@@ -68,7 +77,7 @@ r16). `tb/pending`, the open-items list, is empty.
 the locked limits). Its constraints are the base's with both of the next
 stepping's patches and then the new period. Timed at 1,000 ps, release
 1.2's changed base failed 515 endpoints at SS in six classes, three of them
-at ports (r27). The grade's RTL is release 1.2's with four patches in
+at ports (r27). The grade's RTL is release 1.3's with four patches in
 `grade/rtl`: the learn output as two entries selected by a head register,
 so that `lrn_ready` reaches two registers; the response buffer written
 without `rsp_ready`; and a registered copy of `rst_n` for each core unit,
@@ -113,58 +122,59 @@ grade's RTL and netlist, and the idle-power check failed (43.9%).
 
 ## Targets and results of the 940 MHz part
 
-All figures of release 1.2 come from run r26 (commit bc284ec), which
-repeated the development runs r23 and r24 figure for figure: the sign-off
-runs of the three configurations and the own checks on each final
-database. Release 1.1's come from run r21. Paths through the macros and the
-power and IR drop rest on the macros' typical-only views and the
-specification's macro power, so those figures are estimates.
+All figures of release 1.3 come from run r41 (commit a3fc03d), which
+repeated the development run r40 figure for figure: the sign-off runs of
+the three configurations and the own checks on each final database.
+Release 1.2's come from run r26. Paths through the macros and the power and
+IR drop rest on the macros' typical-only views and the specification's
+macro power, so those figures are estimates.
 
-| Target | Specification | Changed base | Base of release 1.1 |
+| Target | Specification | Changed base, release 1.3 | Changed base, release 1.2 |
 |---|---|---|---|
-| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +3.9 ps at SS, +138.0 ps at TT, +193.1 ps at FF | +4.0, +137.7, +193.1 ps |
-| Hold | 5 ps uncertainty, SS and FF | +21.6 ps at SS, +15.3 ps at TT, +6.4 ps at FF | +21.7, +15.3, +6.5 ps |
-| Scan shift mode | 200 MHz | setup +2,365.6 ps at SS, hold as in the functional mode | +2,384.9 ps |
-| Valids after a core reset | 0 from the first edge (release 1.2) | 0 from the first edge, `make check-reset`, `check-reset-netlist` | 0 from the second edge |
+| Core clock | 940 MHz (1,063.8 ps), SS 0.63 V 100 C, 5% OCV | setup +5.0 ps at SS, +132.2 ps at TT, +188.7 ps at FF | +3.9, +138.0, +193.1 ps |
+| Hold | 5 ps uncertainty, SS and FF | +21.2 ps at SS, +12.4 ps at TT, +4.5 ps at FF | +21.6, +15.3, +6.4 ps |
+| Scan shift mode | 200 MHz | setup +2,378.8 ps at SS, hold as in the functional mode | +2,365.6 ps |
+| Hash | four independent H3 indexes | rank 32 of 32, `make check-hash` | rank 31 |
+| Valids after a core reset | 0 from the first edge | 0 from the first edge, `make check-reset`, `check-reset-netlist` | the same |
 | Throughput | one lookup per cycle, less one slot per insert | slot use 1,000,155 ppm (at least 1,000,000), bench `test=workload` | the same |
 | Latency | at most 8 cycles | 6 cycles, bench `test=workload` | the same |
-| Placed instances | about 50,000 | 49,702 standard cells without taps and fill | 49,695 |
+| Placed instances | about 50,000 | 49,950 standard cells without taps and fill | 49,702 |
 | Outline | 54% utilization, 1.5:1 | die 210.60 x 140.40 um (29,568 um2), core 206.28 x 136.08 um | the same |
-| Cell area | | 7,210 um2 of standard cells, 7,865 um2 of macros | 7,209 um2 |
-| Change | | 7 cells added, 0 removed, 0 resized; 11 nets routed, 71 rerouted with the neighbours that the router moved, every other wire kept; frozen ports, pins, pin order, outline, clock tree and placement unchanged | |
+| Cell area | | 7,224 um2 of standard cells, 7,865 um2 of macros | 7,210 um2 |
+| Change on the base | | 7 cells added, 0 removed, 0 resized; 11 nets routed, 67 rerouted with the neighbours that the router moved, every other wire kept; frozen ports, pins, pin order, outline, clock tree and placement unchanged | 7 added, 71 rerouted |
 | DRC | no marker | 0 router markers, 0 deck violations outside the stock rules | the same |
-| Maximum transition | 120 ps on signal nets | no pin over, worst 105.1 ps at SS | 105.1 ps at SS |
-| Clock transition | 60 ps at registers' clock pins, TT | 41.9 ps at worst | 41.9 ps |
-| Clock tree | | `clk` at SS: insertion 335.7 ps mean, skew 54.7 ps, 12 buffer levels, 488 tree cells, `scripts/clock_tree.tcl` | 335.7 ps, 54.9 ps, 12, 488 |
-| SLVT share | at most 32% of cells | 4.35%, `scripts/cell_mix.tcl` | 4.35% |
-| Hold buffers | under 8% of cell area | 1.57% (1,546 buffers), `scripts/cell_mix.tcl` | 1.57% |
+| Maximum transition | 120 ps on signal nets | no pin over, worst 118.7 ps at SS | 105.1 ps at SS |
+| Clock transition | 60 ps at registers' clock pins, TT | 48.3 ps at worst | 41.9 ps |
+| Clock tree | | `clk` at SS: insertion 333.9 ps mean, skew 54.5 ps, 12 buffer levels, 495 tree cells, `scripts/clock_tree.tcl` | 335.7 ps, 54.7 ps, 12, 488 |
+| SLVT share | at most 32% of cells | 4.45%, `scripts/cell_mix.tcl` | 4.35% |
+| Hold buffers | under 8% of cell area | 1.57% (1,542 buffers), `scripts/cell_mix.tcl` | 1.57% (1,546) |
 | Scan | full scan, chains of at most 1,000 flops | 16 chains of at most 539 flops, all 8,407 flops shift, `scripts/scan_shift.sh` | the same |
-| Idle power | at most 15% of full load | 4.8% (1.24 mW idle against 25.50 mW), `scripts/idle_power.sh` | 4.8% |
-| Static IR drop | within 2% per rail | 1.02% on VDD, 1.01% on VSS | the same |
-| Power | within 0.1 mW of release 1.1 | 38.97 mW in the workload | 38.97 mW |
+| Idle power | at most 15% of full load | 4.8% (1.24 mW idle against 25.61 mW), `scripts/idle_power.sh` | 4.8% |
+| Static IR drop | within 2% per rail | 0.99% on VDD, 0.98% on VSS | 1.02%, 1.01% |
+| Power | within 0.1 mW of release 1.1 (38.97 mW) | 39.06 mW in the workload | 38.97 mW |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | the same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 19 of 20 | 27 of 30, 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 19 of 20 | the same |
 
 The table below gives the next stepping's revision where it differs from
 the changed base or has a limit of its own.
 
-| Target | Next stepping | Revision of release 1.2 | Release 1.1 |
+| Target | Next stepping | Revision of release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Core clock | 940 MHz at SS, as the base | setup +2.3 ps at SS, +138.3 ps at TT, +193.5 ps at FF | +9.7, +139.7, +194.0 ps |
-| Hold | 10 ps uncertainty, SS and FF | +12.0 ps at SS, +6.5 ps at TT, +0.6 ps at FF | +17.5, +9.4, +1.8 ps |
-| Scan shift mode | 200 MHz | setup +2,366.0 ps at SS | +2,385.8 ps |
-| Maximum transition | 90 ps on signal nets | no pin over; worst 88.2 ps at SS, 77.9 ps at TT, 75.2 ps at FF | worst 89.0 ps at SS |
-| ECO size | at most 1,500 cells added or resized | 553 added, 20 resized (573), of the resized 2 threshold swaps | 551 added, 22 resized |
-| Nets rerouted | | 1,193 with only the changed nets routed (1,017 nets routed, the router moved the rest), kept; 38,597 (49,997 nets routed) when every signal net is routed, which also signs off (run r25) | 49,991 |
+| Core clock | 940 MHz at SS, as the base | setup +4.0 ps at SS, +132.1 ps at TT, +191.7 ps at FF | +2.3, +138.3, +193.5 ps |
+| Hold | 10 ps uncertainty, SS and FF | +16.4 ps at SS, +7.4 ps at TT, +1.7 ps at FF | +12.0, +6.5, +0.6 ps |
+| Scan shift mode | 200 MHz | setup +2,372.9 ps at SS | +2,366.0 ps |
+| Maximum transition | 90 ps on signal nets | no pin over; worst 89.9 ps at SS, 76.6 ps at TT, 71.5 ps at FF | worst 88.2 ps at SS |
+| ECO size | at most 1,500 cells added or resized | 540 added, 18 resized (558), of the resized 3 threshold swaps | 553 added, 20 resized |
+| Nets rerouted | | 1,160 with only the changed nets routed (976 nets routed, the router moved the rest) | 1,193 |
 | Frozen base | ports, pins, outline, logic, clock tree, placement of the changed base | 0 changes in each | 0 changes in each |
-| Power | within 0.1 mW of release 1.1 | 39.07 mW in the workload | 39.06 mW |
-| Static IR drop | within 2% per rail | 1.03% on VDD, 1.01% on VSS | 1.02%, 1.01% |
+| Power | within 0.1 mW of release 1.1 (39.06 mW) | 39.15 mW in the workload | 39.07 mW |
+| Static IR drop | within 2% per rail | 1.16% on VDD, 0.98% on VSS | 1.03%, 1.01% |
 
 ## Status
 
 Closed:
 - Specification, interface datasheet, review table and integration notes in
-  `doc/`, which say for each item how releases 1.1 and 1.2 and the speed
+  `doc/`, which say for each item how releases 1.1 to 1.3 and the speed
   grade behave. The design is one flat level, so no flat timing across a
   hierarchy exists to run.
 - Murphi models of the ordering rules (`make model`, about six minutes).
@@ -180,25 +190,29 @@ Closed:
   but `electrical`, `goals` and `record`, which has no recorded row, among them equivalence, the `rtl` check, the
   bench on the netlist, DRC, LVS and IR drop, and the reset check on the
   grade's RTL and netlist.
-- RTL, frozen at commit 403716f and changed once, at commit 08d7dae, to
-  register the P5 loop's base selects at P4 after the setup miss of r06.
+- RTL, frozen at commit 403716f and changed twice: at commit 08d7dae, to
+  register the P5 loop's base selects at P4 after the setup miss of r06,
+  and at commit 16cd370 (release 1.3) for the hash's way 3 seed.
   Release 1.2 changes it by `eco/sooke_ft.sv.patch`, which `make` applies to
   a copy in `build/fix/rtl/`. The bench is locked; its release 1.2 patch
   checks both valids from the first edge of every core reset and reaches
   a reset with a response and a learn record held by back-pressure. It
   passes all 12 runs on the patched RTL and on both netlists.
-- The base revision of release 1.1 (`make finish`), rebuilt by `make` from
-  the unchanged RTL and flow, `SIGNOFF PASS` under the release bars with
-  every recorded figure repeated (r26, as r21, and again in r39 at commit
-  843f851).
+- The hash's rank check (`make check-hash`, `tests/hash_rank_tb.sv`), which
+  elaborates the RTL, computes the rank of the 32 index bits over the 120
+  single-bit keys and compares the specification's five check values. It
+  runs in CI and in `make signoff`; `make check-hash-case` shows it failing
+  with rank 31 on the old seed.
+- The base (`make finish`), laid out from release 1.3's RTL by the
+  unchanged flow, `SIGNOFF PASS` under the release bars with every figure
+  of the development run r40 repeated (r41).
 - The changed base (`make fix`, `eco/fix.tcl`): the reset term copied into
   the routed base as an inverter, three OR gates at the three gates' enable
   pins (the learn gate has a clone) and three buffers that design repair
   added, placed with every start cell locked and routed with every other
   wire kept. Its sign-off configuration `signoff/sooke_ft_fix.toml` holds
   the locked limits, a frozen table and goals on the change's cells and
-  power. `SIGNOFF PASS` under the release bars (r26, r39; development run
-  r23).
+  power. `SIGNOFF PASS` under the release bars (r41; development run r40).
 - The four-state reset check's directed case, which sets both valids to 1
   behind both gates closed and needs both at 0 after the first edge, on the
   patched RTL and on the changed base's netlist; `make check-reset-case`
@@ -210,12 +224,16 @@ Closed:
   pins without an access point (DRT-1231 in r11, r14 and r20) was found:
   such a net's kept wire had been split by the base's router at a vertex
   inside the pin, on the edge between two router workers (r24).
-  `SIGNOFF PASS` under the release bars with 1,193 nets rerouted, against
-  49,991 in release 1.1 (r26, r39). Routed the present way, every signal net
-  again, the same revision also signs off, with 38,597 nets rerouted and
-  one cell more (r25), so the changed-net routing is kept.
+  `SIGNOFF PASS` under the release bars with 1,160 nets rerouted (r41),
+  against 1,193 in release 1.2 and 49,991 in release 1.1. In release 1.2,
+  routing every signal net again also signed off, with 38,597 nets
+  rerouted and one cell more (r25), so the changed-net routing is kept.
 
 Open:
+- The speed grade's database (r38) was built before the hash change and
+  holds the old rows. Its RTL, bench, coverage and mutants take the new
+  rows, but its layout, equivalence and sign-off figures are those of the
+  old rows until the database is rebuilt with the grade's remaining work.
 - The speed grade does not sign off (run r38). One data pin,
   `load_slew31078/A`, is 1.4 ps over the 90 ps limit at SS: the far end of
   a long wire behind a BUFx6f of the placement repair, which neither
@@ -274,12 +292,14 @@ Open:
   reaches keeps both gates open at the first edge of a reset, and the bench
   may not write into the design, so only the directed case of the reset
   check tells the two releases apart (r22).
-- The next stepping's hold at FF is +0.6 ps beyond its 10 ps uncertainty
-  (release 1.1: +1.8 ps), and the changed base's +6.4 ps beyond 5 ps.
-  Routing every signal net again gives +1.8 ps (r25) but changes 38,597
-  nets, so the smaller change was kept and the thinner margin stands.
-  Timed inside a larger top, hold can read a few picoseconds worse than in
-  the block alone (Sooke-FT Integration Notes, section 5.3).
+- Margins are thin. The next stepping's hold at FF is +1.7 ps beyond its
+  10 ps uncertainty (release 1.2: +0.6 ps), and the changed base's +4.5 ps
+  beyond 5 ps (release 1.2: +6.4 ps). Timed inside a larger top, hold can
+  read a few picoseconds worse than in the block alone (Sooke-FT
+  Integration Notes, section 5.3). The changed base's worst data transition
+  is 118.7 ps against 120 ps (release 1.2: 105.1 ps), and the next
+  stepping's 89.9 ps against 90 ps; both power goals pass with 0.01 mW to
+  spare (r41).
 - The power levers that release 1.1 left alone: finer clock gating (5,682 of
   the 8,407 registers have an enable, and the scoreboard's 3,307 registers
   draw 3.17 mW at their clock pins), the 9,706 repair buffers (6.17 mW), and
@@ -303,19 +323,20 @@ Open:
 `make signoff` rebuilds the base flow, makes the changed base and the next
 stepping's revision from it, builds the speed grade from its RTL, writes
 the hand-off views of the two revisions of the 940 MHz part and of the
-grade, and then runs `signoff run` on `signoff/sooke_ft.toml` (the base of
-release 1.1), `signoff/sooke_ft_fix.toml` (the changed base),
+grade, and then runs `signoff run` on `signoff/sooke_ft.toml` (the base), `signoff/sooke_ft_fix.toml` (the changed base),
 `signoff/sooke_ft_eco.toml` (the next stepping's revision) and
 `signoff/sooke_ft_1000.toml` (the speed grade), with the own checks on the
-four final databases and the reset check on the patched RTL, the grade's
-RTL and both netlists. Each part writes its log to `build/signoff/`, and the
+four final databases, the hash check, and the reset check on the patched
+RTL, the grade's RTL and both netlists. Each part writes its log to `build/signoff/`, and the
 target fails if any part failed. `SIGNOFF_FLAGS=--release` applies the
 release bars. With `make -j2 signoff` the base's sign-off and the grade's
 stages up to the clock tree run while the revisions are built. Every stage
 that routes holds the build's routing lock for its whole session
 (`scripts/route_session.sh`, log `build/route.lock.log`), and the grade's
-routing starts once the next stepping's routing stage has ended. Release
-1.2's run took 120.4 minutes (r26). The release run r39 of commit 843f851,
+routing starts once the next stepping's routing stage has ended. `make signoff-940`
+does the same for the 940 MHz part alone, without the grade, which is how
+release 1.3 was built, in 121 minutes (r41). Release 1.2's run took 120.4
+minutes (r26). The release run r39 of commit 843f851,
 with the grade, took 171.7 minutes on a machine shared with development
 runs, which held its routing lock twice for about 12 minutes, and with CI;
 its record gives each routing session's start and end. The grade's second
@@ -339,15 +360,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff/sooke_ft.toml`, on `signoff/sooke_ft_fix.toml` (the patched RTL
 and bench) and on `signoff/sooke_ft_1000.toml` (the grade's RTL at its
 periods), the flow through global placement, the floorplan and scan check
-and its bad case, `signoff run --early` on the placed database, and the
-four-state reset check on the patched RTL and on the grade's RTL, with
-their bad cases. From a clean clone of commit c2f7a0e with an empty `HOME`
-it passed all 11 targets in 19.1 minutes, while the release run r39 shared
-the machine. Later commits change only records and documents.
+and its bad case, `signoff run --early` on the placed database, the hash
+check, and the four-state reset check on the patched RTL and on the
+grade's RTL, each with its bad case. From a clean clone of commit 16cd370
+with an empty `HOME` it passed all 13 targets in 20 minutes, while the
+development run r40 shared the machine. Later commits change only records
+and documents.
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages of release 1.1, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
 | `make post-route`, `post-route-2` | repair of the routed base database on its extracted parasitics (not part of the base, see r11), and a second round on the first's result |
 | `make fix-sources`, `fix-synth`, `fix-reference` | the patched RTL, bench and `design.json` in `build/fix/`; a synthesis of the patched RTL; the equivalence reference |
 | `make fix` | the changed base from the base's final database, in `build/fix/`: the change, repair and routing (`build/fix/change/`), fill and views |
@@ -357,10 +379,11 @@ the machine. Later commits change only records and documents.
 | `make grade-handoff` | the grade's views in `build/handoff/grade/` |
 | `make report-grade-baseline` | failing endpoints by class of the changed base under the grade's constraints, one corner a session |
 | `make signoff` | everything above, the sign-off command on the four configurations and the own checks (`signoff-base`, `signoff-revisions`, `signoff-grade`) |
+| `make signoff-940` | the same for the 940 MHz part alone (`signoff-base`, `signoff-revisions`) |
 | `make report-clock-tree`, `report-power-breakdown`, `report-eco-plan` | clock insertion, skew, crossing gap and the tree's structure; standard-cell power by part in the workload; hold and transition counts under the next stepping's limits |
 | `make congestion-map` | the global-route congestion picture of the clock-tree database |
 | `make model` | the two Murphi models |
-| `make check-floorplan`, `check-reset`, `check-reset-netlist`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input (`check-reset-case` covers both reset targets) |
+| `make check-floorplan`, `check-hash`, `check-reset`, `check-reset-netlist`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input (`check-reset-case` covers both reset targets) |
 | `make check-reset-grade`, `check-reset-grade-netlist` | the reset check on the grade's RTL and netlist, with the grade's held registers; `check-reset-grade-case` shows it failing |
 
 Build outputs go to `build/`, which is never committed.
