@@ -334,5 +334,5 @@ ci-function-grade: macro-views grade-sources
 	  --out $(BUILD)/signoff/ci-function-grade
 
 ci: ci-function ci-function-fix ci-function-grade ci-flow ci-early check-floorplan-case check-hash check-hash-case \
-    check-reset check-reset-case check-reset-grade check-reset-grade-case
-	@echo "ci: 13 passed, 0 failed"
+    check-reset check-reset-case check-reset-grade check-reset-grade-case check-reset-grade-enable-case
+	@echo "ci: 14 passed, 0 failed"

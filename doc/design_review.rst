@@ -320,6 +320,22 @@ the form of section 1.
        843f851, whose record gives each session's start and end: the
        grade's routing began one second after the next stepping's session
        ended, and no two sessions overlapped
+   * - G5
+     - Synthesized from the grade's RTL, the pin's term of the pipeline
+       and learn enables can enter the head of the enable's gate chain,
+       since the delay mapper takes every input as early. With release
+       1.3's hash rows, ``rst_n`` passed an AND2, three AND5 and an
+       inverter before the buffers to the gate copies, and the clock tree
+       stage missed setup by 88.6 ps on ten copies' enables at SS.
+     - High
+     - The pin joins each enable in a module that synthesis maps on its
+       own (``reset_enable``) and the flat netlist then takes in, so that
+       the pin reaches each enable through one NAND2.
+     - Setup at the clock tree and in sign-off (r42); the reset check's
+       case ``check-reset-grade-enable-case``
+
+Case G5 was shown after the review, by the first layout of the grade from
+release 1.3's RTL.
 
 4. Hash rows of release 1.3
 ===========================

@@ -1215,9 +1215,15 @@ In the grade, ``rst_n`` reaches only nine registers that copy it, one for
 each core unit (``request_rst_n`` to ``access_rst_n``), the enables of the
 ``clk`` gates through ``reset_registered`` and the pin, the registers of
 the control outputs, and the register block. Each copy is placed among its
-unit's registers. The table below gives the edges at which each group of
-registers takes its reset value, counted from the first edge at which
-``rst_n`` is low. Edge n is the last edge at which it is low.
+unit's registers. The pin joins the pipeline and learn enables in a module
+of its own (``reset_enable``), which synthesis maps apart from the rest of
+the enable logic, so that the pin reaches each enable through one NAND2
+and the buffers to the gate's copies. The pin arrives 425 ps into the
+cycle, later than any other term of the enables, and the gates are clocked
+about 150 ps ahead of the registers, which leaves its path about 340 ps at
+SS. The table below gives the edges at which each group of registers takes
+its reset value, counted from the first edge at which ``rst_n`` is low.
+Edge n is the last edge at which it is low.
 
 .. list-table::
    :header-rows: 1

@@ -107,6 +107,11 @@ flatten
 synth -top $design -run coarse:check -noabc
 map_cells
 
+# Modules kept apart for mapping join the flat netlist
+setattr -mod -unset keep_hierarchy A:keep_hierarchy
+flatten
+opt_clean -purge
+
 # Constants and feedthroughs
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -3,8 +3,9 @@
 # =============================================================================
 # Usage: python3 grade/design.py design.json RTL_FILES... -- TB_FILES...
 # Writes the grade's design description to standard output: the base's, with
-# each RTL and bench file replaced by the grade's copy of the same name and
-# the grade's clock periods, so that the bench runs the workload at 1,000 MHz.
+# each RTL and bench file replaced by the grade's copy of the same name, the
+# grade's own RTL files added and the grade's clock periods, so that the
+# bench runs the workload at 1,000 MHz.
 
 import json
 import os
@@ -21,7 +22,8 @@ rtl_files, tb_files = rest[:split], rest[split + 1:]
 with open(source) as file:
     design = json.load(file)
 
-# Each original is replaced by the file of the same name in the lists
+# Each original is replaced by the file of the same name in the lists, and
+# an RTL file without an original goes ahead of them
 renamed = {}
 for path in rtl_files:
     renamed["rtl/" + os.path.basename(path)] = path
@@ -31,7 +33,8 @@ for name, path in renamed.items():
     if not os.path.exists(path):
         sys.exit(f"design.py: {path} not found")
 
-design["files"] = [renamed.get(name, name) for name in design["files"]]
+added = [path for path in rtl_files if "rtl/" + os.path.basename(path) not in design["files"]]
+design["files"] = added + [renamed.get(name, name) for name in design["files"]]
 bench = design["bench"]
 bench["files"] = [renamed.get(name, name) for name in bench["files"]]
 tb_folders = sorted({os.path.dirname(path) for path in tb_files})

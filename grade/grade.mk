@@ -13,10 +13,13 @@ GRADE_SDC := $(GRADE_DIR)/constraints/func.sdc $(GRADE_DIR)/constraints/shift.sd
 
 # The grade's RTL is release 1.2's (the base's with eco/sooke_ft.sv.patch),
 # and each file with a patch in grade/rtl is that copy with the patch applied
-# without fuzz. The bench is release 1.2's, unchanged.
+# without fuzz. The modules that only the grade has stand in grade/rtl. The
+# bench is release 1.2's, unchanged.
 GRADE_RTL_PATCHES := $(sort $(wildcard grade/rtl/*.sv.patch))
+GRADE_RTL_OWN     := $(sort $(wildcard grade/rtl/*.sv))
 GRADE_RTL_BASE    := $(FIX_RTL_FILES)
-GRADE_RTL_FILES   := $(foreach file,$(GRADE_RTL_BASE), \
+GRADE_RTL_FILES   := $(GRADE_RTL_OWN) \
+                     $(foreach file,$(GRADE_RTL_BASE), \
                        $(if $(filter grade/rtl/$(notdir $(file)).patch,$(GRADE_RTL_PATCHES)), \
                          $(GRADE_DIR)/rtl/$(notdir $(file)),$(file)))
 
@@ -114,7 +117,7 @@ GRADE_DB := $(GRADE_DIR)/finish/$(DESIGN).odb
 
 # The learn valid is a select of two entry valids in the grade, so the
 # directed case holds those (grade/reset_held.txt)
-.PHONY: check-reset-grade check-reset-grade-netlist check-reset-grade-case
+.PHONY: check-reset-grade check-reset-grade-netlist check-reset-grade-case check-reset-grade-enable-case
 
 check-reset-grade: grade-sources
 	HELD_REGISTERS=grade/reset_held.txt RTL_FILES="$(GRADE_RTL_FILES)" CHECK_WORK=$(CHECKS)/grade/reset \
@@ -133,6 +136,18 @@ check-reset-grade-case: grade-sources
 	! HELD_REGISTERS=grade/reset_held.txt RTL_FILES="$(patsubst $(GRADE_DIR)/rtl/sooke_ft.sv,$(CASES)/grade_sooke_ft.sv,$(GRADE_RTL_FILES))" \
 	  CHECK_WORK=$(CASES)/grade_reset scripts/reset_xcheck.sh > $(CASES)/grade_learn_reset.log 2>&1
 	grep -q "^FAIL reset_xcheck held_valids rsp_valid 0 lrn_valid 1 after the first reset edge" $(CASES)/grade_learn_reset.log
+
+# The bench does not see the pin taken out of the gate enables, since every
+# state that traffic reaches keeps the gates open while a valid is 1, so
+# the check must: both valids stay 1 after the first edge
+check-reset-grade-enable-case: grade-sources
+	mkdir -p $(CASES)
+	sed 's/!rst_n | enable/enable/' grade/rtl/reset_enable.sv > $(CASES)/grade_reset_enable.sv
+	! cmp -s grade/rtl/reset_enable.sv $(CASES)/grade_reset_enable.sv
+	! HELD_REGISTERS=grade/reset_held.txt \
+	  RTL_FILES="$(patsubst grade/rtl/reset_enable.sv,$(CASES)/grade_reset_enable.sv,$(GRADE_RTL_FILES))" \
+	  CHECK_WORK=$(CASES)/grade_enable_reset scripts/reset_xcheck.sh > $(CASES)/grade_enable_reset.log 2>&1
+	grep -q "^FAIL reset_xcheck held_valids rsp_valid 1 lrn_valid 1 after the first reset edge" $(CASES)/grade_enable_reset.log
 
 # -----------------------------------------------------------------------------
 # Hand-off views and sign-off
