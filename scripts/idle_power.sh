@@ -105,7 +105,13 @@ for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
   [[ "$value" =~ ^[0-9]+$ ]] || fail "figure $name missing or unparsed: '$value'"
   figures[$name]=$value
 done
-echo "window full ${figures[load_start_ns]} to ${figures[load_end_ns]} ns, idle ${figures[idle_start_ns]} to ${figures[idle_end_ns]} ns"
+period=$(awk '$1 == "DUMP" && $2 == "period" { print $3 }' "$work/workload.log")
+[[ "$period" =~ ^[0-9]+\.[0-9]+$ ]] || fail "period missing or unparsed in the workload run: '$period'"
+if [ -n "${PERIOD_NS:-}" ]; then
+  awk -v run="$period" -v set="$PERIOD_NS" 'BEGIN { exit !(run == set) }' \
+    || fail "workload ran at $period ns, not at PERIOD_NS $PERIOD_NS"
+fi
+echo "window full ${figures[load_start_ns]} to ${figures[load_end_ns]} ns, idle ${figures[idle_start_ns]} to ${figures[idle_end_ns]} ns, period $period ns"
 step workload run
 
 # -----------------------------------------------------------------------------
@@ -201,10 +207,12 @@ saif_window() {
   ' "$2"
 }
 
-# The four dumps are independent single-thread runs
+# The four dumps are independent single-thread runs. Each must repeat the
+# workload run up to its edge, so it takes the same period, or its window
+# holds other cycles than the figures name.
 declare -A dump_jobs
 for edge in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
-  timeout 1200 "$work/obj/bench" +verilator+seed+1 +test=workload +dump_end_ns=${figures[$edge]} \
+  timeout 1200 "$work/obj/bench" +verilator+seed+1 +test=workload $period_args +dump_end_ns=${figures[$edge]} \
     +dump_file="$work/$edge.saif" > "$work/$edge.log" 2>&1 &
   dump_jobs[$edge]=$!
 done
@@ -215,6 +223,8 @@ for edge in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
   [ $status -eq 0 ] || fail "dump to $edge exited with $status (see $work/$edge.log)"
   grep -q "BENCH FAIL" "$work/$edge.log" && fail "dump to $edge reports a failure (see $work/$edge.log)"
   grep -q "^DUMP end" "$work/$edge.log" || fail "dump to $edge did not reach its end (see $work/$edge.log)"
+  dump_period=$(awk '$1 == "DUMP" && $2 == "period" { print $3 }' "$work/$edge.log")
+  [ "$dump_period" = "$period" ] || fail "dump to $edge ran at a period of '$dump_period' ns, the workload at $period ns"
   [ -s "$work/$edge.saif" ] || fail "dump to $edge wrote no activity"
 done
 step activity dumps

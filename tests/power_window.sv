@@ -13,6 +13,13 @@ module power_window;
   real   end_ns;
   string dump_file;
 
+  // Every run gives its clock period, so that the check can hold the dump
+  // runs to the period of the run that set the window
+  initial begin
+    #1;
+    $display("DUMP period %0.4f ns", sooke_ft_tb.period_ns);
+  end
+
   initial begin
     if ($value$plusargs("dump_end_ns=%f", end_ns) &&
         $value$plusargs("dump_file=%s", dump_file)) begin
