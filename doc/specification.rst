@@ -1323,11 +1323,11 @@ part.
 16.5 Results
 ------------
 
-The table below gives the grade's latest database against the plan. That
-database was built before release 1.3 and holds the hash rows of release
-1.2. The grade is not yet signed off: one data pin is over the transition
-limit, and its standard-cell power is over its goal. Both stand in the
-open-items list.
+The table below gives the grade's latest database, laid out from release
+1.3's RTL, against the plan. The grade is not yet signed off: four data
+pins and one clock pin are over the transition limit, and its
+standard-cell power is over its goal. All three stand in the open-items
+list.
 
 .. list-table::
    :header-rows: 1
@@ -1335,29 +1335,32 @@ open-items list.
 
    * - Item
      - Plan or limit
-     - Run r38
+     - Run r42
    * - Setup at SS, TT and FF, both modes
      - met
-     - met, +15.0 ps at SS
+     - met, +14.0 ps at SS
    * - Hold at SS, TT and FF, 10 ps uncertainty
      - met
-     - met, +3.9 ps at FF
+     - met, +4.0 ps at FF
    * - Pins over 90 ps
      - none
-     - one data pin, 91.4 ps at SS; no clock pin (worst 84.1 ps)
+     - four data pins at SS, worst 98.7 ps; one clock pin at FF, 90.9 ps
    * - ``clk`` levels, mean insertion and skew at SS
      - 8, 250 ps, 40 ps
-     - 9, 291.1 ps, 69.1 ps
+     - 8, 281.9 ps, 46.6 ps
    * - Standard-cell power in the workload
      - at most 29.0 mW
-     - 29.54 mW, 6.32 mW of it in the clock network
+     - 29.41 mW, 6.41 mW of it in the clock network
+   * - Idle power, as a share of full load
+     - at most 15%
+     - 6.3%
    * - SLVT share and hold-buffer area
      - at most 32% and under 8%
-     - 4.19% and 1.84%
+     - 4.18% and 2.11%
 
 Every long hop of the tree is slowed by its wire, so the mean insertion
-stays near 290 ps, and the regions' arrivals still spread by up to 70 ps
-after the padding of whole regions. Halving the scattered regions and the
+stays near 280 ps, and the regions' arrivals still spread by up to 47 ps
+after the padding of whole regions (run r42; 69 ps in run r38). Halving the scattered regions and the
 branch level, which cured the transition misses of the tree's long nets,
 added a level and about 0.5 mW of clock power (runs r34 and r38). Release
 1.2's tree had 335.7 ps of mean insertion and 54.7 ps of skew.

@@ -435,6 +435,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,224 (changed base)
      - 49,950 (changed base)
+   * - r42
+     - 83bbf2c
+     - speed grade laid out from release 1.3's RTL with ``rst_n`` through one NAND2 into the gate enables; ``sooke_ft_1000`` SIGNOFF OPEN (transition and power listed), the 940 MHz part SIGNOFF PASS; grade figures recorded
+     - +14.0 (grade)
+     - 0.0
+     - +4.0 (grade, FF)
+     - 0 / 0
+     - 0
+     - 7,609 (grade)
+     - 52,784 (grade)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

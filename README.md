@@ -47,25 +47,20 @@ the release bars, with every figure recorded by the development run r40
 repeated, every own check passing on the three final databases, and the
 hash and reset checks passing. Release 1.2 is commit bc284ec (run r26),
 release 1.1 commit aaade45 (run r21) and release 1.0 commit 2282188 (run
-r16). `tb/pending`, the open-items list, holds only the speed grade's two
+r16). `tb/pending`, the open-items list, holds only the speed grade's three
 misses.
 
 The 1,000 MHz speed grade is **not signed off**, and release 2.0, which is
-to hold it beside the 940 MHz part, has not been released. Its RTL takes
-the new hash rows from the same sources, and its bench, coverage and
-mutants pass on them in CI, but its database (run r38) was built before the
-change and **still holds the old rows**, so the grade's figures below are
-those of the old rows until the database is rebuilt. The grade meets setup
-and hold at 1,000 MHz in every mode and corner, keeps the changed base's
-outline, pins and pin order, and has no clock pin over the 90 ps
-transition limit (run r38). One data pin is 1.4 ps over that limit, and its
-standard-cell power in the workload, 29.54 mW, is over the 29.0 mW goal;
-both stand in `tb/pending`. The release run r39 of commit 843f851, with the
-grade of run r36, gave on the grade `SIGNOFF FAIL` on `electrical` (six
-data pins up to 93.5 ps, which the later second post-route round cut to
-one), `goals` (power) and `record` (no recorded row), every other check
-passing. Its own checks found the grade's idle power at 43.9% of full load
-against the 15% limit; the cause is not yet known.
+to hold it beside the 940 MHz part, has not been released. Its database of
+run r42 was laid out from release 1.3's RTL, with the new hash rows, from
+commit 83bbf2c's sources. It meets setup and hold at 1,000 MHz in every
+mode and corner, keeps the changed base's outline, pins and pin order, and
+passes every sign-off check but `electrical` and `goals`: four data pins
+are up to 8.7 ps over the 90 ps transition limit at SS and one clock pin
+0.9 ps over it at FF, and its standard-cell power in the workload, 29.41
+mW, is over the 29.0 mW goal. All three stand in `tb/pending`, so the
+grade's sign-off ends `SIGNOFF OPEN`. Its own checks pass, idle power
+included (6.3% of full load).
 
 ## Speed grade of 1,000 MHz
 
@@ -77,48 +72,47 @@ against the 15% limit; the cause is not yet known.
 the locked limits). Its constraints are the base's with both of the next
 stepping's patches and then the new period. Timed at 1,000 ps, release
 1.2's changed base failed 515 endpoints at SS in six classes, three of them
-at ports (r27). The grade's RTL is release 1.3's with four patches in
-`grade/rtl`: the learn output as two entries selected by a head register,
-so that `lrn_ready` reaches two registers; the response buffer written
-without `rsp_ready`; and a registered copy of `rst_n` for each core unit,
-with the pin kept on the gate enables, the port control registers, READY
-and the register block (r28). The locked bench passes on it at 1.000 ns
-with the same throughput and latency, and so do coverage, the mutants and
-the reset check. Its clock trees are built by its own script
+at ports (r27). The grade's RTL is release 1.3's with four patches and one
+module of its own in `grade/rtl`: the learn output as two entries selected
+by a head register, so that `lrn_ready` reaches two registers; the
+response buffer written without `rsp_ready`; and a registered copy of
+`rst_n` for each core unit, with the pin kept on the gate enables, the port
+control registers, READY and the register block (r28). The pin joins the
+pipeline and learn gate enables in `reset_enable`, which synthesis maps on
+its own, so that it reaches each enable through one NAND2 (r42). The
+locked bench passes on it at 1.000 ns with the same throughput and
+latency, and so do coverage, the mutants and the reset check. Its clock trees are built by its own script
 (`grade/clock_tree.tcl`): regions of at most 960 registers, halved where
 their registers lie scattered, the gates copied into each region, branch
 buffers under four centre buffers, and seven to nine cells from the port
 to a register (r34 to r38). Its last misses are mended on the routed
 database by two rounds of the next stepping's post-route repair, the
 second on the first's extracted wires (r38). Repair alone kept the SLVT
-share at 4.19%, so no threshold swap was needed for timing.
+share at 4.18%, so no threshold swap was needed for timing.
 
-The table gives the latest database, run r38, whose sign-off ran `frozen`,
-`slack`, `electrical`, `power` and `clocks`, with the own clock tree report
-and cell-mix check, against the changed base of release 1.2 from run r26.
+The table gives the latest database, run r42, from its sign-off and own
+checks, against the changed base of release 1.3 from run r41.
 
-| Target | Specification or plan | Speed grade, run r38 | Changed base, run r26 |
+| Target | Specification or plan | Speed grade, run r42 | Changed base, run r41 |
 |---|---|---|---|
-| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +15.0 ps at SS, +158.2 ps at TT, +223.9 ps at FF | 940 MHz: +3.9 ps at SS |
-| Hold | 10 ps uncertainty at SS and FF | +19.4 ps at SS, +10.1 ps at TT, +3.9 ps at FF | 5 ps: +21.6, +15.3, +6.4 ps |
-| Scan shift mode | 200 MHz | setup +2,421.5 ps at SS | +2,365.6 ps |
-| Maximum transition | 90 ps on signal nets | **one data pin over**, 91.4 ps at SS; no clock pin over (worst 84.1 ps) | 120 ps: worst 105.1 ps |
-| Clock transition | 60 ps at registers' clock pins, TT | 43.1 ps at worst | 41.9 ps |
+| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +14.0 ps at SS, +149.5 ps at TT, +215.8 ps at FF | 940 MHz: +5.0 ps at SS |
+| Hold | 10 ps uncertainty at SS and FF | +5.6 ps at SS, +5.9 ps at TT, +4.0 ps at FF | 5 ps: +21.2, +12.4, +4.5 ps |
+| Scan shift mode | 200 MHz | setup +2,445.6 ps at SS | +2,378.8 ps |
+| Maximum transition | 90 ps on signal nets | **four data pins over at SS**, worst 98.7 ps; **one clock pin over at FF**, 90.9 ps | 120 ps: worst 118.7 ps |
+| Clock transition | 60 ps at registers' clock pins, TT | 40.2 ps at worst | 48.3 ps |
 | Outline, pins, pin order | those of the changed base | unchanged (`frozen`) | 210.60 x 140.40 um |
-| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | **9 levels**, **291.1 ps**, **69.1 ps** (`scripts/clock_tree.tcl`) | 12 levels, 335.7 ps, 54.7 ps |
-| Standard-cell power | at most 29.0 mW in the workload | **29.54 mW** (43.88 mW with the macros), clock 6.32 mW | 25.50 mW at 940 MHz |
-| SLVT share | at most 32% of cells | 4.19% (`scripts/cell_mix.tcl`) | 4.35% |
-| Hold buffers | under 8% of cell area | 1.84% (1,895 buffers) | 1.57% |
-| Throughput, latency | one lookup per cycle, 8 cycles | 1,000,155 ppm, 6 cycles (bench at 1.000 ns, run r28) | the same at 1.064 ns |
-| Cells | about 50,000 | 52,152 without taps and fill, 7,527.2 um2 | 49,702, 7,210.2 um2 |
+| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | 8 levels, **281.9 ps**, **46.6 ps** (`scripts/clock_tree.tcl`) | 12 levels, 333.9 ps, 54.5 ps |
+| Standard-cell power | at most 29.0 mW in the workload | **29.41 mW** (43.75 mW with the macros), clock 6.41 mW | 25.65 mW at 940 MHz |
+| Idle power | at most 15% of full load | 6.3% (`scripts/idle_power.sh`) | 4.8% |
+| Static IR drop | within 2% per rail | 0.70% on VDD, 0.79% on VSS | 0.99%, 0.98% |
+| SLVT share | at most 32% of cells | 4.18% (`scripts/cell_mix.tcl`) | 4.45% |
+| Hold buffers | under 8% of cell area | 2.11% (2,193 buffers) | 1.57% |
+| Throughput, latency | one lookup per cycle, 8 cycles | at least 1,000,000 ppm of slots, 6 cycles (bench at 1.000 ns) | the same at 1.064 ns |
+| Cells | about 50,000 | 52,784 without taps and fill, 7,608.9 um2 | 49,950, 7,224 um2 |
 
-Figures in bold miss their target; the transition miss and the power goal
-stand in `tb/pending`. Idle power, IR drop, DRC, LVS, equivalence and the
-own checks other than the tree report and the cell mix were not run on
-r38; they ran on r36's database in the release run r39 (of commit
-843f851, one post-route round), where every sign-off check but
-`electrical` (six pins), `goals` and `record` (no recorded row yet) passed, the reset check passed on the
-grade's RTL and netlist, and the idle-power check failed (43.9%).
+Figures in bold miss their target. The transition misses and the power
+goal stand in `tb/pending`, and the tree's insertion and skew are the
+plan's, not limits of the sign-off.
 
 ## Targets and results of the 940 MHz part
 
@@ -180,16 +174,20 @@ Closed:
 - Murphi models of the ordering rules (`make model`, about six minutes).
 - The speed grade's baseline (r27), RTL (r28), constraints, settings, tree
   script and flow in `grade/`, run by the base flow's stages on
-  `build/grade/`. Its database of r38 meets setup and hold at 1,000 MHz in
-  both modes at SS, TT and FF, keeps the changed base's outline, pins and
-  pin order, passes `clocks` and `power`, and has no clock pin over the
-  transition limit. Its post-route repair
-  reads the port budgets on the extracted wires, as sign-off measures
-  them, which mended a 2.3 ps hold miss at FF behind the input ports (r34,
-  r36). On r36's database the release run r39 passed every sign-off check
-  but `electrical`, `goals` and `record`, which has no recorded row, among them equivalence, the `rtl` check, the
-  bench on the netlist, DRC, LVS and IR drop, and the reset check on the
-  grade's RTL and netlist.
+  `build/grade/`. Its database of r42, laid out from release 1.3's RTL,
+  meets setup and hold at 1,000 MHz in both modes at SS, TT and FF, keeps
+  the changed base's outline, pins and pin order, and passes every sign-off
+  check but `electrical` and `goals`, among them equivalence, the `rtl`
+  check, the bench on the netlist, DRC, LVS, IR drop, `clocks` and `power`.
+  Its figures are recorded in `runs/signoff.csv`, so that later runs
+  compare with them in `record`. Its own checks
+  pass: scan shift, cell mix, idle power and the reset check on the grade's
+  RTL and netlist. Its post-route repair reads the port budgets on the
+  extracted wires, as sign-off measures them, which mended a 2.3 ps hold
+  miss at FF behind the input ports (r34, r36).
+- The idle-power check runs its activity dumps at the period of the
+  workload run that sets its windows, and fails when a dump's period
+  differs. The grade reads 6.3% at 1.000 ns (r42).
 - RTL, frozen at commit 403716f and changed twice: at commit 08d7dae, to
   register the P5 loop's base selects at P4 after the setup miss of r06,
   and at commit 16cd370 (release 1.3) for the hash's way 3 seed.
@@ -230,41 +228,30 @@ Closed:
   rerouted and one cell more (r25), so the changed-net routing is kept.
 
 Open:
-- The speed grade's database (r38) was built before the hash change and
-  holds the old rows. Its RTL, bench, coverage and mutants take the new
-  rows, but its layout, equivalence and sign-off figures are those of the
-  old rows until the database is rebuilt with the grade's remaining work.
-- The speed grade does not sign off (run r38). One data pin,
-  `load_slew31078/A`, is 1.4 ps over the 90 ps limit at SS: the far end of
-  a long wire behind a BUFx6f of the placement repair, which neither
-  post-route round mends on its own timing. A scripted ECO on the routed
-  database is the next step. Its standard-cell power is 29.54 mW against
-  the 29.0 mW goal: the designed tree draws 6.32 mW, of which the gates,
-  gate buffers and branch buffers of the halved regions take 0.77 mW
-  against 0.34 mW in r32 (29.29 mW), and the base's 84 ps transition
-  target in every repair gave back only 0.21 mW of combinational power
-  (r38, r34). A larger gate cell driving the middle buffers directly would
-  take a cell and a level out of every region; it has not been tried. Both
-  items stand in `tb/pending`.
-- The grade's tree misses its plan: 9 levels against 8, 291.1 ps of mean
-  insertion against 250 and 69.1 ps of skew against 40 at SS (r38),
-  because every long hop is slowed by its wire and the regions' arrivals
-  spread after the padding of whole regions. `axi_clk` has 11 levels with
-  the crossing padding. Run r32's tree had 7 levels and 90.7 ps of skew but
-  16 clock pins over the transition limit.
-- Release 2.0 has not been released. The release run r39 of commit
-  843f851 built the 940 MHz line and the grade in one `make -j2 signoff
-  NUM_THREADS=8 SIGNOFF_FLAGS=--release` from an empty build folder and
-  signed off the three 940 MHz configurations with every recorded figure
-  repeated, but its grade, r36's database, fails `electrical` and `goals`.
-  A release from the grade's present commit has not run.
-- The grade's idle power is 12.19 mW against 27.74 mW at full load (43.9%,
-  limit 15%) in the own check on r36's database (r39); the 940 MHz part's
-  is 4.8%. The check's idle window, 7,137 to 8,137 ns, comes from the
-  bench's own markers, and the macros drew 21.1 mW in it against 52.1 mW
-  at full load, so the block is not idle in that window at 1,000 MHz or a
-  clock gate stays open. Which of the two, and why, has not been looked
-  at.
+- The speed grade does not sign off (run r42). Four data pins are over
+  the 90 ps limit at SS, worst `wire32352/A` at 98.7 ps: one-load nets
+  driven by a BUFx4, a BUFx3 or an AO21x2 over a long wire, which neither
+  post-route round mends on its own timing. One clock pin,
+  `clkbuf_clk_centre_0_branch_2/A`, is 90.9 ps at FF, at the far end of a
+  centre buffer's net, which both rounds keep as routed. A scripted ECO on
+  the routed database is the next step for both. Its standard-cell power
+  is 29.41 mW against the 29.0 mW goal: the designed tree draws 6.41 mW,
+  and the base's 84 ps transition target in every repair gave back only
+  0.21 mW of combinational power (r34). A larger gate cell driving the
+  middle buffers directly would take a cell and a level out of every
+  region; it has not been tried. All three items stand in `tb/pending`.
+- The grade's tree misses its plan's insertion and skew: 281.9 ps of mean
+  insertion against 250 and 46.6 ps of skew against 40 at SS, with 8 levels
+  as planned (r42), because every long hop is slowed by its wire and the
+  regions' arrivals spread after the padding of whole regions. `axi_clk`
+  has 11 levels with the crossing padding.
+- Release 2.0 has not been released. No release run has built the grade of
+  run r42, and the release bars cannot pass while its three items are open.
+  The four configurations of r42 ran as the three parts of `make signoff`
+  on one build folder, not as one `make signoff` from a clean clone.
+- The grade's hold at SS and TT is +5.6 and +5.9 ps beyond its 10 ps
+  uncertainty, against +19.4 and +10.1 ps in r38, and its setup at SS has
+  +14.0 ps (r42).
 - The flow's placement estimate times clock wires with M5's resistance,
   which read 69 ps where the routed wire gave 138.7 ps (r33); the grade's
   tree variants were judged on a second estimate with the kit's clock wire
@@ -311,6 +298,12 @@ Open:
   `learn_enable`); the bench may not reach inside the design, so only the
   idle-power check sees them. The third keeps a counter-bank read enable on,
   with no visible effect.
+  On the grade's RTL, 27 of 30 mutants and 20 of 20 in control logic are
+  caught. Its survivors are the `request.busy` and counter-bank mutants
+  above and `rst_n` stuck at 0 in `reset_enable`. The bench cannot show the
+  last, since traffic keeps both gates open while a valid is 1, and the
+  reset check's directed case shows it (`make
+  check-reset-grade-enable-case`).
 - `lrn_ready` drives the learn output register's load select through two
   gates and is the worst setup path at TT and FF, and `s_axi_bready` and
   `s_axi_rready` go through one.
@@ -362,10 +355,10 @@ and bench) and on `signoff/sooke_ft_1000.toml` (the grade's RTL at its
 periods), the flow through global placement, the floorplan and scan check
 and its bad case, `signoff run --early` on the placed database, the hash
 check, and the four-state reset check on the patched RTL and on the
-grade's RTL, each with its bad case. From a clean clone of commit 16cd370
-with an empty `HOME` it passed all 13 targets in 20 minutes, while the
-development run r40 shared the machine. Later commits change only records
-and documents.
+grade's RTL, each with its bad cases. From a clean clone of commit 83bbf2c
+with an empty `HOME` it passed all 14 targets in 25 minutes, while a
+sign-off run of the grade shared the machine. Later commits change only
+records, documents and the open-items list.
 
 | Target | What it builds or checks |
 |---|---|
@@ -384,7 +377,7 @@ and documents.
 | `make congestion-map` | the global-route congestion picture of the clock-tree database |
 | `make model` | the two Murphi models |
 | `make check-floorplan`, `check-hash`, `check-reset`, `check-reset-netlist`, `check-scan`, `check-cells`, `check-power` | the project's own checks, each with a `-case` target that shows it failing on a bad input (`check-reset-case` covers both reset targets) |
-| `make check-reset-grade`, `check-reset-grade-netlist` | the reset check on the grade's RTL and netlist, with the grade's held registers; `check-reset-grade-case` shows it failing |
+| `make check-reset-grade`, `check-reset-grade-netlist` | the reset check on the grade's RTL and netlist, with the grade's held registers; `check-reset-grade-case` and `check-reset-grade-enable-case` show it failing |
 
 Build outputs go to `build/`, which is never committed.
 
