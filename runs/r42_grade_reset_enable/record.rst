@@ -159,6 +159,11 @@ design. The other two survivors are those of the 940 MHz part.
 7. Not checked
 ==============
 
-The four-configuration run was not started as one ``make signoff`` from a
-clean clone, and the release bars were not applied. The grade's five
+Once these results were committed (commit 590d0b3), ``make -j2 signoff
+NUM_THREADS=8`` ran on the same build folder in 60 minutes and ended
+``signoff: the four configurations ran, the own checks passed and the
+command did not fail``, with ``SIGNOFF OPEN sooke_ft_1000 (not signed off):
+28 passed; open: electrical, goals``, ``record`` now passing. No
+``make signoff`` ran from a clean clone, and the release bars were not
+applied. The grade's five
 transition misses were not mended, and its power goal is still missed.

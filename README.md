@@ -60,7 +60,10 @@ are up to 8.7 ps over the 90 ps transition limit at SS and one clock pin
 0.9 ps over it at FF, and its standard-cell power in the workload, 29.41
 mW, is over the 29.0 mW goal. All three stand in `tb/pending`, so the
 grade's sign-off ends `SIGNOFF OPEN`. Its own checks pass, idle power
-included (6.3% of full load).
+included (6.3% of full load). `make -j2 signoff NUM_THREADS=8` of commit
+590d0b3, on the build folder of r42, ran in 60 minutes and passed: `SIGNOFF
+PASS` on the three 940 MHz configurations, `SIGNOFF OPEN` on the grade with
+its recorded figures repeated, and every own check passing.
 
 ## Speed grade of 1,000 MHz
 
@@ -247,8 +250,9 @@ Open:
   has 11 levels with the crossing padding.
 - Release 2.0 has not been released. No release run has built the grade of
   run r42, and the release bars cannot pass while its three items are open.
-  The four configurations of r42 ran as the three parts of `make signoff`
-  on one build folder, not as one `make signoff` from a clean clone.
+  `make signoff` of commit 590d0b3 ran on r42's build folder, whose stages
+  were all built in this session from an empty folder, and not from a
+  clean clone.
 - The grade's hold at SS and TT is +5.6 and +5.9 ps beyond its 10 ps
   uncertainty, against +19.4 and +10.1 ps in r38, and its setup at SS has
   +14.0 ps (r42).
