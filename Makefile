@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-function ci-function-fix ci-function-grade ci-early
-.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route post-route-2 finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
+.PHONY: all $(PHONY_CI) synth floorplan pdn global-place place cts route post-route post-route-2 slew-eco post-route-3 finish handoff signoff macro-views congestion-map ci-flow check-floorplan \
         check-floorplan-case clean-flow FORCE
 
 all: finish
@@ -98,6 +98,16 @@ $(BUILD)/post_route/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/post_route_2/inputs.sha: $(BUILD)/post_route/$(DESIGN).odb FORCE
 	$(call stamp,$< $(BUILD)/post_route/repaired.spef $(POST_ROUTE_SCRIPT) eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route) $(POST_ROUTE_2_SETTINGS),$(SETTINGS) CORNERS=$(CORNERS) POST_ROUTE_SCRIPT=$(POST_ROUTE_SCRIPT) POST_ROUTE_2_SETTINGS=$(POST_ROUTE_2_SETTINGS))
 
+# A variant may mend the transition misses that its post-route repair
+# leaves (flow/slew_eco.tcl), on the database of the stage that it names
+SLEW_ECO_FROM ?= post_route_2
+
+$(BUILD)/slew_eco/inputs.sha: $(BUILD)/$(SLEW_ECO_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/$(SLEW_ECO_FROM)/repaired.spef flow/slew_eco.tcl eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route slew_eco),$(SETTINGS) CORNERS=$(CORNERS) SLEW_ECO_FROM=$(SLEW_ECO_FROM))
+
+$(BUILD)/post_route_3/inputs.sha: $(BUILD)/slew_eco/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/slew_eco/repaired.spef $(POST_ROUTE_SCRIPT) eco/route_changed.tcl $(OPEN_INPUTS) $(call settings,repair post_route) $(POST_ROUTE_3_SETTINGS),$(SETTINGS) CORNERS=$(CORNERS) POST_ROUTE_SCRIPT=$(POST_ROUTE_SCRIPT) POST_ROUTE_3_SETTINGS=$(POST_ROUTE_3_SETTINGS))
+
 $(BUILD)/finish/inputs.sha: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OPEN_INPUTS) $(call settings,finish),$(SETTINGS) CORNERS=$(CORNERS))
 
@@ -114,6 +124,8 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 post-route: $(BUILD)/post_route/$(DESIGN).odb
 post-route-2: $(BUILD)/post_route_2/$(DESIGN).odb
+slew-eco: $(BUILD)/slew_eco/$(DESIGN).odb
+post-route-3: $(BUILD)/post_route_3/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -151,6 +163,17 @@ $(BUILD)/post_route/$(DESIGN).odb: $(BUILD)/post_route/inputs.sha
 $(BUILD)/post_route_2/$(DESIGN).odb: $(BUILD)/post_route_2/inputs.sha
 	INPUT_DB=$(BUILD)/post_route/$(DESIGN).odb SPEF_FILE=$(BUILD)/post_route/repaired.spef $(BACK_END) \
 	  $(if $(POST_ROUTE_2_SETTINGS),REPAIR_SETTINGS=$(POST_ROUTE_2_SETTINGS)) $(ROUTE_STAGE) $(POST_ROUTE_SCRIPT)
+
+$(BUILD)/slew_eco/$(DESIGN).odb: $(BUILD)/slew_eco/inputs.sha
+	INPUT_DB=$(BUILD)/$(SLEW_ECO_FROM)/$(DESIGN).odb SPEF_FILE=$(BUILD)/$(SLEW_ECO_FROM)/repaired.spef $(BACK_END) \
+	  $(ROUTE_STAGE) flow/slew_eco.tcl
+
+# The post-route repair once more, on the transition ECO's extracted wires,
+# with settings of its own: a clock net that the ECO mends arrives earlier
+# at its loads, which moves hold and setup on the paths through them
+$(BUILD)/post_route_3/$(DESIGN).odb: $(BUILD)/post_route_3/inputs.sha
+	INPUT_DB=$(BUILD)/slew_eco/$(DESIGN).odb SPEF_FILE=$(BUILD)/slew_eco/repaired.spef $(BACK_END) \
+	  $(if $(POST_ROUTE_3_SETTINGS),REPAIR_SETTINGS=$(POST_ROUTE_3_SETTINGS)) $(ROUTE_STAGE) $(POST_ROUTE_SCRIPT)
 
 # The GDS, netlist and picture are written with the database
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
@@ -222,7 +245,7 @@ check-floorplan-case: $(BUILD)/global/$(DESIGN).odb
 ci-flow: global-place check-floorplan
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route post_route post_route_2 finish cases)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn global place cts route post_route post_route_2 slew_eco post_route_3 finish cases)
 
 # -----------------------------------------------------------------------------
 # Sign-off

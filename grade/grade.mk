@@ -57,18 +57,24 @@ $(GRADE_DIR)/constraints/shift.sdc: $(ECO_DIR)/constraints/shift.sdc
 # the grade's RTL, constraints, settings folder and clock tree script. The
 # last misses are mended on the routed database by the next stepping's
 # repair stage, which routes only the nets whose pins changed, in two
-# rounds, and finish takes the second's result. The first round times the
-# nets that it makes on an estimate, and six data pins came out 1.4 to 3.5
-# ps over the 90 ps limit once routed (run r36); the second times them on
-# their extracted wires and may move the cells that it resizes
-# (grade/settings/post_route_2.tcl). The next stepping's threshold-swap stage crashed
-# here in the router's callback of a swap (run r29), so it is not used.
-GRADE_FINISH_FROM ?= post_route_2
-GRADE_STAGES := synth floorplan pdn global-place place cts route post-route post-route-2 finish
+# rounds. The first round times the nets that it makes on an estimate; the
+# second times them on their extracted wires and may move the cells that it
+# resizes (grade/settings/post_route_2.tcl). Both estimate the nets that
+# they work on as Steiner trees, so neither mends a net that the router
+# took far round its pins, nor a clock net, whose wires both keep. The
+# transition ECO (flow/slew_eco.tcl) then mends every net with a pin over
+# its target on the second round's extracted wires. A clock net that it
+# mends arrives earlier at its loads, so a third round of the repair takes
+# the ECO's extracted wires (grade/settings/post_route_3.tcl), and finish
+# takes its result. The next stepping's threshold-swap stage crashed here in the
+# router's callback of a swap (run r29), so it is not used.
+GRADE_FINISH_FROM ?= post_route_3
+GRADE_STAGES := synth floorplan pdn global-place place cts route post-route post-route-2 slew-eco post-route-3 finish
 GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
                 SDC_FILE=$(GRADE_DIR)/constraints/func.sdc VARIANT_SETTINGS=grade/settings \
                 CLOCK_TREE_SCRIPT=grade/clock_tree.tcl POST_ROUTE_SCRIPT=eco/repair_changed.tcl \
-                POST_ROUTE_2_SETTINGS=grade/settings/post_route_2.tcl FINISH_FROM=$(GRADE_FINISH_FROM)
+                POST_ROUTE_2_SETTINGS=grade/settings/post_route_2.tcl \
+                POST_ROUTE_3_SETTINGS=grade/settings/post_route_3.tcl FINISH_FROM=$(GRADE_FINISH_FROM)
 
 .PHONY: grade $(addprefix grade-,$(GRADE_STAGES))
 
@@ -80,7 +86,7 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-sources
 # In a sign-off build the grade's routing starts once the next stepping's
 # routing session has ended, and the stages before it run meanwhile
 GRADE_ROUTE_AFTER ?= $(if $(filter signoff signoff-grade,$(MAKECMDGOALS)),$(ECO_DIR)/repair/$(DESIGN).odb)
-grade-route grade-post-route grade-post-route-2 grade-finish: grade-cts $(GRADE_ROUTE_AFTER)
+grade-route grade-post-route grade-post-route-2 grade-slew-eco grade-post-route-3 grade-finish: grade-cts $(GRADE_ROUTE_AFTER)
 
 $(GRADE_DIR)/finish/$(DESIGN).odb: grade-finish
 	test -s $@
