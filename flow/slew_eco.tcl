@@ -15,7 +15,8 @@
 #   - a data net whose driver has no such size gets a buffer beside the
 #     driver, which then drives the net's wire;
 #   - a clock net's driver moves part of the way to its loads, and the net
-#     and the driver's input net are routed again.
+#     and the driver's input net get new global routes and are routed
+#     again.
 # Every other cell keeps its place and every other net its wires, but those
 # that the router could not reach with their wires kept (eco/route_changed.tcl).
 
@@ -250,10 +251,10 @@ foreach name [lsort [dict keys $nets]] {
     [$buffer getName] [$inst getName] [$start getName] [net_worst $net]]
 }
 
-# A clock net's driver moves part of the way to its loads, which shortens
-# the net at the cost of the driver's input net. The global router takes up
-# again only the nets whose pins moved or changed: a net whose wire alone
-# is destroyed keeps its old guides.
+# A clock net's driver moves part of the way to its loads before
+# legalization, so that the global router takes the net and the driver's
+# input net up again: it takes up only the nets whose pins moved or
+# changed, and a net whose wire alone is destroyed keeps its old guides.
 set clock_moved {}
 if {[llength $clock_nets]} {
   foreach net $clock_nets {

@@ -15,8 +15,11 @@ set eco_slew_target   84.0
 set eco_buffer        BUFx12f
 
 # A clock net's driver moves this part of the way to its loads' centroid,
-# and the clock net and the driver's input net are routed again on the
-# kit's clock layers. A faster clock net brings its loads' edges earlier,
-# which moves setup and hold on every path into and out of them, so the net
-# is shortened and keeps its layers and spacing.
+# and legalization then puts it on the nearest free site, which may lie
+# close to where it stood. The global router takes up again only the nets
+# whose pins moved, so the clock net and the driver's input net get new
+# global routes on the kit's clock layers, and only those two are routed
+# again. Wider or wider-spaced wires would make the net faster, and a
+# faster clock net brings its loads' edges earlier, which moves setup and
+# hold on every path into and out of them.
 set eco_clock_move    0.25
