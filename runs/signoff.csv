@@ -25,19 +25,19 @@ sooke_ft_1000,bench_latency_cycles,6
 sooke_ft_1000,bench_load_end_ns,6755
 sooke_ft_1000,bench_load_start_ns,319
 sooke_ft_1000,bench_slot_use_ppm,1.00016e+06
-sooke_ft_1000,cell_area_um2,7608.86
+sooke_ft_1000,cell_area_um2,7612.17
 sooke_ft_1000,core_area_um2,28070.6
 sooke_ft_1000,die_area_um2,29568.2
 sooke_ft_1000,excepted_endpoints,0
 sooke_ft_1000,exceptions,2
-sooke_ft_1000,hold_slack_ns,0.004044
+sooke_ft_1000,hold_slack_ns,0.004027
 sooke_ft_1000,period_ns,1
-sooke_ft_1000,power_mw,43.7473
-sooke_ft_1000,setup_slack_ns,0.01396
-sooke_ft_1000,standard_cell_power_mw,29.4098
+sooke_ft_1000,power_mw,43.747
+sooke_ft_1000,setup_slack_ns,0.007843
+sooke_ft_1000,standard_cell_power_mw,29.4095
 sooke_ft_1000,synth_cells,40537
 sooke_ft_1000,timed_endpoints,37180
-sooke_ft_1000,wire_length_um,458533
+sooke_ft_1000,wire_length_um,458487
 sooke_ft_eco,bench_cycles,6435
 sooke_ft_eco,bench_idle_end_ns,8657
 sooke_ft_eco,bench_idle_start_ns,7593
