@@ -2,12 +2,13 @@
 # slew_eco.tcl  Transition ECO on a routed database
 # =============================================================================
 
-# The post-route repair estimates each net that it works on as a Steiner
-# tree, so a net that the router took far round its pins, or a long clock
-# net, looks short to it: repair_design then finds the slew miss on the
-# extracted wires and changes nothing. This stage mends every net with a pin
-# over the target (settings slew_eco) by name-blind rules, on the extracted
-# wires of the database that it reads:
+# The post-route repair times each net that it changes on a Steiner-tree
+# estimate. On the speed grade's database its repair_design found the slew
+# misses of nets that the router took far round their pins, and of a long
+# clock net, on the extracted wires, and changed nothing (run r43). This
+# stage mends every net with a pin over the target (settings slew_eco) by
+# rules that name no net, on the extracted wires of the database that it
+# reads:
 #   - a data net gets a stronger size of its driver, the smallest of the
 #     driver's own flavour that brings every pin of the net under the
 #     target on those wires without taking a pin of the driver's input nets

@@ -59,15 +59,15 @@ $(GRADE_DIR)/constraints/shift.sdc: $(ECO_DIR)/constraints/shift.sdc
 # repair stage, which routes only the nets whose pins changed, in two
 # rounds. The first round times the nets that it makes on an estimate; the
 # second times them on their extracted wires and may move the cells that it
-# resizes (grade/settings/post_route_2.tcl). Both estimate the nets that
-# they work on as Steiner trees, so neither mends a net that the router
-# took far round its pins, nor a clock net, whose wires both keep. The
-# transition ECO (flow/slew_eco.tcl) then mends every net with a pin over
-# its target on the second round's extracted wires. A clock net that it
-# mends arrives earlier at its loads, so a third round of the repair takes
-# the ECO's extracted wires (grade/settings/post_route_3.tcl), and finish
-# takes its result. The next stepping's threshold-swap stage crashed here in the
-# router's callback of a swap (run r29), so it is not used.
+# resizes (grade/settings/post_route_2.tcl). Neither mends a net that the
+# router took far round its pins, nor a clock net, whose wires both keep
+# (run r43). The transition ECO (flow/slew_eco.tcl) then mends every net
+# with a pin over its target on the second round's extracted wires. A
+# clock net that it mends may reach its loads earlier, so a third round of
+# the repair takes the ECO's extracted wires (grade/settings/post_route_3.tcl),
+# and finish takes its result. The next stepping's threshold-swap stage
+# crashed here in the router's callback of a swap (run r29), so it is not
+# used.
 GRADE_FINISH_FROM ?= post_route_3
 GRADE_STAGES := synth floorplan pdn global-place place cts route post-route post-route-2 slew-eco post-route-3 finish
 GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
