@@ -1324,10 +1324,9 @@ part.
 ------------
 
 The table below gives the grade's latest database, laid out from release
-1.3's RTL, against the plan. The grade is not yet signed off: four data
-pins and one clock pin are over the transition limit, and its
-standard-cell power is over its goal. All three stand in the open-items
-list.
+1.3's RTL and mended on the routed database by the transition ECO, against
+the plan. The grade is not yet signed off: its standard-cell power is over
+its goal, which stands in the open-items list.
 
 .. list-table::
    :header-rows: 1
@@ -1335,19 +1334,19 @@ list.
 
    * - Item
      - Plan or limit
-     - Run r42
+     - Run r43
    * - Setup at SS, TT and FF, both modes
      - met
-     - met, +14.0 ps at SS
+     - met, +7.8 ps at SS
    * - Hold at SS, TT and FF, 10 ps uncertainty
      - met
      - met, +4.0 ps at FF
    * - Pins over 90 ps
      - none
-     - four data pins at SS, worst 98.7 ps; one clock pin at FF, 90.9 ps
+     - none, worst 83.7 ps at SS
    * - ``clk`` levels, mean insertion and skew at SS
      - 8, 250 ps, 40 ps
-     - 8, 281.9 ps, 46.6 ps
+     - 8, 278.7 ps, 46.2 ps
    * - Standard-cell power in the workload
      - at most 29.0 mW
      - 29.41 mW, 6.41 mW of it in the clock network
@@ -1356,11 +1355,11 @@ list.
      - 6.3%
    * - SLVT share and hold-buffer area
      - at most 32% and under 8%
-     - 4.18% and 2.11%
+     - 4.17% and 2.15%
 
 Every long hop of the tree is slowed by its wire, so the mean insertion
 stays near 280 ps, and the regions' arrivals still spread by up to 47 ps
-after the padding of whole regions (run r42; 69 ps in run r38). Halving the scattered regions and the
+after the padding of whole regions (run r43; 69 ps in run r38). Halving the scattered regions and the
 branch level, which cured the transition misses of the tree's long nets,
 added a level and about 0.5 mW of clock power (runs r34 and r38). Release
 1.2's tree had 335.7 ps of mean insertion and 54.7 ps of skew.

@@ -445,6 +445,16 @@ uncertainty. Overflow is the global router's total and maximum overflow.
      - 0
      - 7,609 (grade)
      - 52,784 (grade)
+   * - r43
+     - 48b7d1e
+     - speed grade: transition ECO on r42's routed database and a third post-route round; ``sooke_ft_1000`` SIGNOFF OPEN on its power goal alone, no pin over 90 ps; grade figures recorded
+     - +7.8 (grade)
+     - 0.0
+     - +4.0 (grade, FF)
+     - 0 / 0
+     - 0
+     - 7,612 (grade)
+     - 52,825 (grade)
 
 Cell area counts standard cells without taps. The macros add 7,865 um2
 (LEF outlines). Figures that involve the macros rest on their typical-only

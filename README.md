@@ -47,23 +47,28 @@ the release bars, with every figure recorded by the development run r40
 repeated, every own check passing on the three final databases, and the
 hash and reset checks passing. Release 1.2 is commit bc284ec (run r26),
 release 1.1 commit aaade45 (run r21) and release 1.0 commit 2282188 (run
-r16). `tb/pending`, the open-items list, holds only the speed grade's three
-misses.
+r16). `tb/pending`, the open-items list, holds only the speed grade's power
+goal.
 
 The 1,000 MHz speed grade is **not signed off**, and release 2.0, which is
 to hold it beside the 940 MHz part, has not been released. Its database of
-run r42 was laid out from release 1.3's RTL, with the new hash rows, from
-commit 83bbf2c's sources. It meets setup and hold at 1,000 MHz in every
-mode and corner, keeps the changed base's outline, pins and pin order, and
-passes every sign-off check but `electrical` and `goals`: four data pins
-are up to 8.7 ps over the 90 ps transition limit at SS and one clock pin
-0.9 ps over it at FF, and its standard-cell power in the workload, 29.41
-mW, is over the 29.0 mW goal. All three stand in `tb/pending`, so the
-grade's sign-off ends `SIGNOFF OPEN`. Its own checks pass, idle power
-included (6.3% of full load). `make -j2 signoff NUM_THREADS=8` of commit
-590d0b3, on the build folder of r42, ran in 60 minutes and passed: `SIGNOFF
-PASS` on the three 940 MHz configurations, `SIGNOFF OPEN` on the grade with
-its recorded figures repeated, and every own check passing.
+run r43 is the layout of run r42, from release 1.3's RTL, with its last
+transition misses mended on the routed database by the transition ECO and
+a third post-route round, from commit 48b7d1e's sources. It meets setup
+and hold at 1,000 MHz in every mode and corner, has no pin over the 90 ps
+transition limit (worst 83.7 ps), keeps the changed base's outline, pins
+and pin order, and passes every sign-off check but `goals`: its
+standard-cell power in the workload, 29.41 mW, is over the 29.0 mW goal.
+That item stands in `tb/pending`, so the grade's sign-off ends `SIGNOFF
+OPEN`. Its own checks pass, idle power included (6.3% of full load). `make
+-j2 signoff NUM_THREADS=8` of commit 047f56d, on r43's build folder, ran the
+grade's last three stages again, since comments in their scripts had
+changed, and passed in 39 minutes: `SIGNOFF PASS` on the three 940 MHz
+configurations, `SIGNOFF OPEN` on the grade with `record` passing on all 22
+items, and every own check passing. `make grade-finish NUM_THREADS=8` of
+commit 5931b21, whose changes are comments, ran those three stages once
+more on the same folder and wrote the same databases, DEF and netlist,
+byte for byte.
 
 ## Speed grade of 1,000 MHz
 
@@ -90,32 +95,42 @@ their registers lie scattered, the gates copied into each region, branch
 buffers under four centre buffers, and seven to nine cells from the port
 to a register (r34 to r38). Its last misses are mended on the routed
 database by two rounds of the next stepping's post-route repair, the
-second on the first's extracted wires (r38). Repair alone kept the SLVT
-share at 4.18%, so no threshold swap was needed for timing.
+second on the first's extracted wires (r38). Neither mends a net that the
+router took far round its pins, nor a clock net, whose wires both keep: on
+r42's database their `repair_design` found the five misses on the
+extracted wires and changed nothing (r43). The transition ECO
+(`flow/slew_eco.tcl`) then takes every net with a pin over 84 ps on the
+extracted wires: a data net gets a stronger size of its driver, or a
+buffer beside it, and a clock net's driver moves, so that the global
+router routes the net again. A third round of the repair takes the ECO's
+extracted wires and mends the hold that the faster clock net moves (r43).
+Repair alone kept the SLVT share at 4.17%, so no threshold swap was needed
+for timing.
 
-The table gives the latest database, run r42, from its sign-off and own
-checks, against the changed base of release 1.3 from run r41.
+The table gives the latest database, run r43 (commit 48b7d1e's sources),
+from its sign-off and own checks, against the changed base of release 1.3
+from run r41.
 
-| Target | Specification or plan | Speed grade, run r42 | Changed base, run r41 |
+| Target | Specification or plan | Speed grade, run r43 | Changed base, run r41 |
 |---|---|---|---|
-| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +14.0 ps at SS, +149.5 ps at TT, +215.8 ps at FF | 940 MHz: +5.0 ps at SS |
-| Hold | 10 ps uncertainty at SS and FF | +5.6 ps at SS, +5.9 ps at TT, +4.0 ps at FF | 5 ps: +21.2, +12.4, +4.5 ps |
+| Core clock | 1,000 MHz (1,000 ps), SS, 5% OCV, 30 ps setup uncertainty | setup +7.8 ps at SS, +152.0 ps at TT, +220.3 ps at FF | 940 MHz: +5.0 ps at SS |
+| Hold | 10 ps uncertainty at SS and FF | +5.3 ps at SS, +5.7 ps at TT, +4.0 ps at FF | 5 ps: +21.2, +12.4, +4.5 ps |
 | Scan shift mode | 200 MHz | setup +2,445.6 ps at SS | +2,378.8 ps |
-| Maximum transition | 90 ps on signal nets | **four data pins over at SS**, worst 98.7 ps; **one clock pin over at FF**, 90.9 ps | 120 ps: worst 118.7 ps |
+| Maximum transition | 90 ps on signal nets | no pin over; worst 83.7 ps at SS, 75.4 ps at FF | 120 ps: worst 118.7 ps |
 | Clock transition | 60 ps at registers' clock pins, TT | 40.2 ps at worst | 48.3 ps |
 | Outline, pins, pin order | those of the changed base | unchanged (`frozen`) | 210.60 x 140.40 um |
-| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | 8 levels, **281.9 ps**, **46.6 ps** (`scripts/clock_tree.tcl`) | 12 levels, 333.9 ps, 54.5 ps |
+| Clock tree, `clk` at SS | at most 8 levels, 250 ps mean insertion, 40 ps skew | 8 levels, **278.7 ps**, **46.2 ps** (`scripts/clock_tree.tcl`) | 12 levels, 333.9 ps, 54.5 ps |
 | Standard-cell power | at most 29.0 mW in the workload | **29.41 mW** (43.75 mW with the macros), clock 6.41 mW | 25.65 mW at 940 MHz |
 | Idle power | at most 15% of full load | 6.3% (`scripts/idle_power.sh`) | 4.8% |
-| Static IR drop | within 2% per rail | 0.70% on VDD, 0.79% on VSS | 0.99%, 0.98% |
-| SLVT share | at most 32% of cells | 4.18% (`scripts/cell_mix.tcl`) | 4.45% |
-| Hold buffers | under 8% of cell area | 2.11% (2,193 buffers) | 1.57% |
+| Static IR drop | within 2% per rail | 0.86% on VDD, 0.79% on VSS | 0.99%, 0.98% |
+| SLVT share | at most 32% of cells | 4.17% (`scripts/cell_mix.tcl`) | 4.45% |
+| Hold buffers | under 8% of cell area | 2.15% (2,233 buffers) | 1.57% |
 | Throughput, latency | one lookup per cycle, 8 cycles | at least 1,000,000 ppm of slots, 6 cycles (bench at 1.000 ns) | the same at 1.064 ns |
-| Cells | about 50,000 | 52,784 without taps and fill, 7,608.9 um2 | 49,950, 7,224 um2 |
+| Cells | about 50,000 | 52,825 without taps and fill, 7,612.2 um2 | 49,950, 7,224 um2 |
 
-Figures in bold miss their target. The transition misses and the power
-goal stand in `tb/pending`, and the tree's insertion and skew are the
-plan's, not limits of the sign-off.
+Figures in bold miss their target. The power goal stands in `tb/pending`,
+and the tree's insertion and skew are the plan's, not limits of the
+sign-off.
 
 ## Targets and results of the 940 MHz part
 
@@ -177,11 +192,12 @@ Closed:
 - Murphi models of the ordering rules (`make model`, about six minutes).
 - The speed grade's baseline (r27), RTL (r28), constraints, settings, tree
   script and flow in `grade/`, run by the base flow's stages on
-  `build/grade/`. Its database of r42, laid out from release 1.3's RTL,
-  meets setup and hold at 1,000 MHz in both modes at SS, TT and FF, keeps
-  the changed base's outline, pins and pin order, and passes every sign-off
-  check but `electrical` and `goals`, among them equivalence, the `rtl`
-  check, the bench on the netlist, DRC, LVS, IR drop, `clocks` and `power`.
+  `build/grade/`. Its database of r43, laid out from release 1.3's RTL,
+  meets setup and hold at 1,000 MHz in both modes at SS, TT and FF, has no
+  pin over the 90 ps transition limit, keeps the changed base's outline,
+  pins and pin order, and passes every sign-off check but `goals`, among
+  them `electrical`, equivalence, the `rtl` check, the bench on the
+  netlist, DRC, LVS, IR drop, `clocks` and `power`.
   Its figures are recorded in `runs/signoff.csv`, so that later runs
   compare with them in `record`. Its own checks
   pass: scan shift, cell mix, idle power and the reset check on the grade's
@@ -190,7 +206,11 @@ Closed:
   miss at FF behind the input ports (r34, r36).
 - The idle-power check runs its activity dumps at the period of the
   workload run that sets its windows, and fails when a dump's period
-  differs. The grade reads 6.3% at 1.000 ns (r42).
+  differs. The grade reads 6.3% at 1.000 ns (r43).
+- The grade's transition limit: the transition ECO (`make slew-eco`,
+  `flow/slew_eco.tcl`, under the speed grade above), whose rules name no
+  net, mended 8 nets of r42's routed database, and the grade's
+  `electrical` check passes (r43).
 - RTL, frozen at commit 403716f and changed twice: at commit 08d7dae, to
   register the P5 loop's base selects at P4 after the setup miss of r06,
   and at commit 16cd370 (release 1.3) for the hash's way 3 seed.
@@ -231,31 +251,35 @@ Closed:
   rerouted and one cell more (r25), so the changed-net routing is kept.
 
 Open:
-- The speed grade does not sign off (run r42). Four data pins are over
-  the 90 ps limit at SS, worst `wire32352/A` at 98.7 ps: one-load nets
-  driven by a BUFx4, a BUFx3 or an AO21x2 over a long wire, which neither
-  post-route round mends on its own timing. One clock pin,
-  `clkbuf_clk_centre_0_branch_2/A`, is 90.9 ps at FF, at the far end of a
-  centre buffer's net, which both rounds keep as routed. A scripted ECO on
-  the routed database is the next step for both. Its standard-cell power
+- The speed grade does not sign off (run r43). Its standard-cell power
   is 29.41 mW against the 29.0 mW goal: the designed tree draws 6.41 mW,
   and the base's 84 ps transition target in every repair gave back only
   0.21 mW of combinational power (r34). A larger gate cell driving the
   middle buffers directly would take a cell and a level out of every
-  region; it has not been tried. All three items stand in `tb/pending`.
-- The grade's tree misses its plan's insertion and skew: 281.9 ps of mean
-  insertion against 250 and 46.6 ps of skew against 40 at SS, with 8 levels
-  as planned (r42), because every long hop is slowed by its wire and the
+  region; it has not been tried. The item stands in `tb/pending`.
+- The grade's tree misses its plan's insertion and skew: 278.7 ps of mean
+  insertion against 250 and 46.2 ps of skew against 40 at SS, with 8 levels
+  as planned (r43), because every long hop is slowed by its wire and the
   regions' arrivals spread after the padding of whole regions. `axi_clk`
   has 11 levels with the crossing padding.
 - Release 2.0 has not been released. No release run has built the grade of
-  run r42, and the release bars cannot pass while its three items are open.
-  `make signoff` of commit 590d0b3 ran on r42's build folder, whose stages
-  were all built in this session from an empty folder, and not from a
-  clean clone.
-- The grade's hold at SS and TT is +5.6 and +5.9 ps beyond its 10 ps
-  uncertainty, against +19.4 and +10.1 ps in r38, and its setup at SS has
-  +14.0 ps (r42).
+  run r43, and the release bars cannot pass while its power item is open.
+  `make signoff` of commit 047f56d ran on r43's build folder, whose stages
+  before the transition ECO are r42's, and not from a clean clone.
+- The grade's setup at SS has +7.8 ps (r43), against +14.0 ps in r42: the
+  transition ECO's new route of a centre buffer's net brings the registers
+  under it 5.7 to 8.5 ps earlier. The third post-route round repairs setup
+  only below zero, since with the grade's 14 ps margin its setup repair
+  stops on RSZ-0074 (OpenROAD's resizer, on the net of
+  `match.p4_target[6]_reg/QN`, whose global route reaches one of its three
+  loads). The grade's hold at SS and TT is +5.3 and +5.7 ps beyond its
+  10 ps uncertainty, against +19.4 and +10.1 ps in r38.
+- The transition ECO mends a clock net by moving its driver, which gets
+  the net a new global route but need not shorten it: legalization put the
+  grade's centre buffer 1.2 um from where it stood (r43). The stage runs
+  once, so a net that its new route leaves over the target is seen only by
+  the sign-off. Its report prints each clock driver's move after the list
+  of nets.
 - The flow's placement estimate times clock wires with M5's resistance,
   which read 69 ps where the routed wire gave 138.7 ps (r33); the grade's
   tree variants were judged on a second estimate with the kit's clock wire
@@ -337,7 +361,8 @@ minutes (r26). The release run r39 of commit 843f851,
 with the grade, took 171.7 minutes on a machine shared with development
 runs, which held its routing lock twice for about 12 minutes, and with CI;
 its record gives each routing session's start and end. The grade's second
-post-route round of later commits adds about 12 minutes.
+post-route round of later commits adds about 12 minutes, and its
+transition ECO and third round about 17 more (r43).
 
 ## Tools
 
@@ -359,20 +384,20 @@ and bench) and on `signoff/sooke_ft_1000.toml` (the grade's RTL at its
 periods), the flow through global placement, the floorplan and scan check
 and its bad case, `signoff run --early` on the placed database, the hash
 check, and the four-state reset check on the patched RTL and on the
-grade's RTL, each with its bad cases. From a clean clone of commit 83bbf2c
-with an empty `HOME` it passed all 14 targets in 25 minutes, while a
-sign-off run of the grade shared the machine. Later commits change only
-records, documents and the open-items list.
+grade's RTL, each with its bad cases. From a clean clone of commit 047f56d
+with an empty `HOME` it passed all 14 targets in 19 minutes, while `make
+signoff` shared the machine. Later commits change only records, documents
+and comments.
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `finish` | the base flow stages, each from the database of the one before, rerun when the content of their inputs or of their own settings group changes |
-| `make post-route`, `post-route-2` | repair of the routed base database on its extracted parasitics (not part of the base, see r11), and a second round on the first's result |
+| `make post-route`, `post-route-2`, `slew-eco`, `post-route-3` | repair of the routed base database on its extracted parasitics (not part of the base, see r11), a second round on the first's result, the transition ECO on the second round's, and a third round on the ECO's |
 | `make fix-sources`, `fix-synth`, `fix-reference` | the patched RTL, bench and `design.json` in `build/fix/`; a synthesis of the patched RTL; the equivalence reference |
 | `make fix` | the changed base from the base's final database, in `build/fix/`: the change, repair and routing (`build/fix/change/`), fill and views |
 | `make eco` | the next stepping's revision from the changed base, in `build/eco/`: repair and routing (`build/eco/repair/`, `ECO_ROUTE=changed` by default or `all`), threshold swaps (`build/eco/swap/`), fill and views |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of the changed base in `build/handoff/base/` and of the next stepping's revision in `build/handoff/eco/` |
-| `make grade-sources`, `grade-synth` to `grade-finish`, `grade` | the grade's patched RTL, constraints and `design.json` in `build/grade/`, and its stages from synthesis to the two post-route repair rounds (`grade-post-route`, `grade-post-route-2`) and finish, each a stage of the base flow run with the grade's settings (`grade/settings/`) and tree script |
+| `make grade-sources`, `grade-synth` to `grade-finish`, `grade` | the grade's patched RTL, constraints and `design.json` in `build/grade/`, and its stages from synthesis to the post-route repair rounds and the transition ECO (`grade-post-route`, `grade-post-route-2`, `grade-slew-eco`, `grade-post-route-3`) and finish, each a stage of the base flow run with the grade's settings (`grade/settings/`) and tree script |
 | `make grade-handoff` | the grade's views in `build/handoff/grade/` |
 | `make report-grade-baseline` | failing endpoints by class of the changed base under the grade's constraints, one corner a session |
 | `make signoff` | everything above, the sign-off command on the four configurations and the own checks (`signoff-base`, `signoff-revisions`, `signoff-grade`) |
